@@ -59,13 +59,52 @@ Cycle 0 is the edge that accepts a beat or a read request.
      - done register (top), ``done_valid``
      -
 
+Cycle budget
+~~~~~~~~~~~~
+
+The pipeline gives the following budgets against the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Limit
+     - Spare
+   * - write latency, from the edge that accepts the beat of a one-beat compress to ``done_valid``
+     - 9 cycles
+     - 10 cycles
+     - 1 cycle
+   * - read latency, from the edge that accepts a read to ``rd_data_valid``
+     - 5 cycles
+     - 6 cycles
+     - 1 cycle
+   * - dense 256-element compress, from command acceptance to ``done_valid``
+     - about 41 cycles
+     - 48 cycles
+     - about 7 cycles
+   * - credit round trip (see `Grant and credits`_)
+     - 4 cycles
+     - below 8 cycles
+     - 3 cycles
+
+An element is written at edge 7 and its done is seen at edge 9, and read data is valid after edge 5.
+Each path therefore keeps one cycle for a stage that placement may call for.
+
+A dense compress sends one element of every beat to each bank, 16 elements a bank in all, and each element holds the bank port for two edges.
+The first element's done comes at edge 9, and the sixteen RMWs of a bank take 32 port edges, so the done follows the command by about 9 + 32 = 41 cycles when the command is accepted no later than the first beat.
+The sum counts the first RMW twice and is an upper estimate.
+Beats arrive faster than the banks take elements, so the queues fill, and at small depths the grant holds the ingress back.
+The bank port still sets the time as long as no bank waits for an element, which the credit round trip ensures down to a depth of 8.
+The figure therefore holds across the accepted range of ``WRITE_QUEUE_DEPTH``.
+
 Partition interfaces
 --------------------
 
 Every partition input is registered inside the partition with no logic between the port and its register, and every output comes from a register, ready outputs of a two-entry buffer aside.
 The reset port ``rst_n`` of a partition is the top's synchronised ``clk`` reset, active low and synchronous, and is registered once inside the partition before it fans out.
 The partitions' scan ports carry three chains each and are stitched in the flow, the RTL tying ``scan_out`` low.
-``WRITE_QUEUE_DEPTH`` and the other shared sizes are constants of the package ``vrf_pkg``, which both partitions and the top import, and no instance overrides them.
+``WRITE_QUEUE_DEPTH`` and the other common sizes are constants of the package ``vrf_pkg``, which both partitions and the top import, and no instance overrides them.
 
 vrf_compress
 ~~~~~~~~~~~~
@@ -102,7 +141,7 @@ vrf_compress
      - its data, row (8 bits a bank) and half
    * - ``retire_valid``, ``retire_count[8:0]``
      - out
-     - the last element of a compress has been granted (in the same cycle's bank outputs); elements of the whole compress
+     - the last element of a compress is among this cycle's bank outputs, and ``retire_count`` is the compress's number of elements
    * - ``replay``
      - out
      - part of a beat was held back this cycle for want of credit
@@ -125,7 +164,7 @@ Lanes 8 to 15 reach banks 0 to 7 across the partition's centre.
 vrf_bank_group
 ~~~~~~~~~~~~~~
 
-Instance ``u_bank_group_k`` holds banks ``4k`` to ``4k+3``; local bank ``i`` is bank ``4k+i``.
+Instance ``u_bank_group_k`` holds banks ``4k`` to ``4k+3``, and its local bank ``i`` is bank ``4k+i``.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +210,10 @@ A command for zero beats sends one empty beat (mask 0, first and last) of its ow
 Completion.
 For each bank the top counts grants (``bank_valid``) and writes (``write_done``) in 8-bit counters.
 At ``retire_valid`` the grant counts, including that cycle's grants, are stored with the oldest command that has not retired.
-The oldest unwritten command becomes written once every bank's write count has reached its stored grant count (modular comparison; at most ``WRITE_QUEUE_DEPTH`` + 4 elements of a bank are ever outstanding).
-Written commands form a prefix of the queue.
-Its done is then offered, and the command leaves the queue when the done is taken.
+The oldest unwritten command becomes written once every bank's write count has reached its stored grant count.
+The counts are compared modulo 256, which is safe because at most ``WRITE_QUEUE_DEPTH`` + 4 elements of a bank are outstanding at any time.
+Written commands therefore form a prefix of the queue.
+The done of a written command is offered in command order, and the command leaves the queue when its done is taken.
 
 Read issue.
 A request register takes each accepted read.
@@ -182,3 +222,481 @@ A waiting ordinary read in the parking register is issued first.
 An ordinary read waits while any unwritten command in the queue has its register.
 A source read waits while any unwritten command whose beats have all been paired has its register.
 An issued read sets ``rd_issue`` towards all four bank groups, and a three-stage delay line marks the edge at which the response register takes ``rd_data``.
+
+Grant and credits
+-----------------
+
+The rank register of ``vrf_compress`` holds one beat.
+In each cycle the grant decides, from the credit counters and the running base, which part of that beat goes to the banks, and the rest is held for the next cycle.
+Bank numbers and their differences are taken modulo 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+   * - ``v[s]``
+     - lane ``s`` holds an active element that has not been granted
+   * - ``k[s]``
+     - rank of lane ``s``, the number of lanes below it whose ``v`` is set
+   * - ``n``
+     - number of lanes whose ``v`` is set
+   * - ``base``
+     - number of elements of the compress granted before this cycle
+   * - ``c[b]``
+     - credit counter of bank ``b``, from 0 to ``WRITE_QUEUE_DEPTH``
+   * - ``r[b]``
+     - ``credit_return[b]`` as registered at the partition's input
+   * - ``g[b]``
+     - 1 when bank ``b`` is granted an element in this cycle
+
+The rules for a cycle in which the rank register holds a beat are these.
+
+1. ``L`` is the number of consecutive banks, from bank ``base mod 16`` upwards, whose counter is nonzero (0 to 16).
+2. ``R = min(L, n)``.
+3. Lane ``s`` is granted when ``v[s]`` is set and ``k[s] < R``.
+   The lane of rank ``i`` goes to bank ``base + i`` as element ``base + i`` of the compress, with the row and half given under `vrf_compress`_.
+4. At the edge that ends the cycle, ``c[b]`` becomes ``c[b] - g[b] + r[b]``, ``base`` grows by ``R`` and ``n`` falls by ``R``.
+   Every lane that was not granted subtracts ``R`` from its rank, and the granted lanes clear ``v``.
+5. When ``R = n`` the beat has been granted whole, and the rank register takes the next beat at the same edge, with ``base`` at 0 if that beat is a first beat.
+   When ``R < n``, ``replay`` is high for the cycle and the rest of the beat stays.
+   A beat without active lanes has ``n = 0`` and leaves after one cycle without a replay.
+6. When the last beat of a compress is granted whole, ``retire_valid`` is high with that cycle's bank outputs, and ``retire_count`` is ``base + R``, the compress's number of elements.
+
+The granted lanes are always the ``R`` lowest ranks, so the rank of a waiting lane stays equal to the number of waiting lanes below it, and the held part of a beat starts again at rank 0.
+Elements are granted in increasing number, and each bank receives its elements in increasing number, compress after compress in command order.
+
+Credit return.
+The bank group raises ``credit_return`` for one cycle after the read edge of every RMW, whether the element came from the queue or the bypass.
+The compress partition registers the pulse at the next edge, and the counter counts it at the edge after.
+A grant and a return for one bank in the same cycle leave its counter unchanged.
+
+For every bank, ``c[b]`` plus the number of elements granted to bank ``b`` whose credit has not yet been counted equals ``WRITE_QUEUE_DEPTH``.
+Such an element is in the bank output register, in the bank group's input register or queue, or in an RMW whose credit pulse is on its way.
+The queue holds only some of these elements, so it cannot overflow, and ``c[b]`` stays between 0 and ``WRITE_QUEUE_DEPTH``.
+
+Round trip.
+The credit round trip runs from the read edge of the RMW that returns a credit to the edge at which an element granted with that credit reaches the bank group's input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``m``
+     - read edge of the RMW, credit pulse register (bank group)
+   * - ``m + 1``
+     - input register of ``credit_return`` (compress)
+   * - ``m + 2``
+     - credit counter
+   * - ``m + 3``
+     - bank output register, holding an element granted with the returned credit
+   * - ``m + 4``
+     - bank group input register
+
+A bank starts an RMW at most every second edge.
+When every credit of a bank is in use, the RMW that starts at edge ``m`` leaves ``WRITE_QUEUE_DEPTH - 1`` elements granted and not started.
+Within a round trip of less than 8 cycles the bank starts at most three of them (at edges ``m + 2``, ``m + 4`` and ``m + 6``).
+At a depth of 8 at least four are therefore still waiting when the new element arrives, and the bank does not wait for an element that the ingress holds.
+The rule is a round trip below 8 cycles, and the 4 cycles of the pipeline leave room for a stage on either path.
+
+The grant loop runs from the counters and ``base`` through ``L``, ``R`` and the lane comparison to the updates, and closes in one cycle.
+It must close at 1.25 ns as placed at the SS corner, which needs LVT and SLVT cells on it (see `Levels`_).
+The credit, replay and queue protocol and the RMW sequencer with competing reads have Murphi models (``model/murphi/credit_protocol.m`` and ``model/murphi/rmw_sequencer.m``), which ``make model`` runs.
+
+Ordering
+--------
+
+The ordering seen at the ports is specified in Palisade-VRF interface, Ordering.
+This section gives the mechanisms that provide it.
+
+Writes.
+A compress is ordered at the edge that accepts its command, and its beats are paired with it in order of acceptance (see `Top`_).
+The grant takes elements in increasing number, and every bank queue is in order, so a bank writes the elements of one compress in order, and those of successive compresses in command order.
+Two compresses to one register are therefore applied in command order, and no element write overtakes another within a register.
+
+Completion.
+A command is written once every bank has written all the elements granted to it up to and including the command's last element (see `Top`_).
+The comparison is made for each bank, because the banks drain at different rates, and a count over all banks would credit one bank's writes to an element that still waits in another.
+Reads are released by the written state and not by the done handshake, so a held done never delays a read.
+
+Ordinary reads.
+A read takes the port of all sixteen banks at one edge, so its beat is read from a single state of the register.
+An ordinary read waits, in the request register or the parking register, while any unwritten command in the queue has its register.
+A command accepted at the same edge as the read counts as ordered before it.
+While any read waits ``cmd_ready`` is low, so no command can be ordered between a waiting read and its issue.
+Ordinary reads issue in order of acceptance.
+There is one parking register, so a second ordinary read that must wait stays in the request register, and ``rd_ready`` is low until one of the two issues.
+Source reads cannot be accepted meanwhile, so the datapath must not leave two ordinary reads waiting while a compress still needs source reads (Palisade-VRF integration notes, Datapath rules).
+
+Source reads.
+A source read waits only for unwritten commands whose beats have all been paired.
+It does not wait for the compress that is taking beats, so a compress can fetch its own source, and an in-place compress its own destination.
+A source read passes an ordinary read that waits in the parking register, source reads issue in order among themselves, and ``rd_data_source`` marks their responses.
+The datapath presents the source reads of a compress only after the last beat of the previous compress has been accepted.
+Every command whose result a source read needs has then been paired in full, so the read waits for it.
+
+Read priority.
+The ``READ_PRIO`` setting acts only where the top issues reads.
+In write-first mode a read that may issue is held while any element waits to be written, for at most the starvation limit, and the banks see only ``rd_issue``, so the read pipeline keeps its fixed timing.
+
+The RMW is not pipelined.
+Starting the next RMW's read before the previous RMW's write would read a row before its earlier write, so the sequencer waits for the write (see `vrf_bank_group`_).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain.
+Each is asynchronous at its pin and passes through a two-flop synchroniser (``vrf_sync``) in its own domain.
+Neither flop has an asynchronous clear, so assertion and release both take effect two edges after the pin changes, and the synchroniser output changes only at a clock edge.
+The output is timed like any other register.
+
+Every other register takes its domain's synchronised reset synchronously.
+No register has an asynchronous reset, because no ASAP7 scan flop has one.
+The partitions receive the ``clk`` synchroniser output on their ``rst_n`` port and register it once before it fans out, so they enter and leave reset one edge after the top.
+A transfer accepted at the first edge that the interface allows after release reaches a partition at edge 2 of the pipeline, when the partitions are already out of reset.
+
+Every ready and valid output is the AND of its register and its domain's synchroniser output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Outputs gated by the synchroniser
+   * - ``clk``
+     - ``in_ready``, ``rd_ready``, ``cmd_ready``, ``rd_data_valid``, ``done_valid``
+   * - ``aclk``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+
+The AND gate is the only logic between the output register and the pin, and both of its inputs come from registers, so the path is timed within the port budget.
+No port completes a transfer from the edge at which its domain enters reset until it leaves reset.
+
+A reset of one domain leaves the other running, with the effects given in Palisade-VRF interface, Clocks and resets.
+The signals that cross from a domain in reset carry its reset values, which the other domain reads as ordinary values over the timed crossing.
+No SRAM access starts while the bank groups are in reset.
+An RMW whose write edge coincides with the edge that resets its bank group writes its whole merged row, so a row is never left half written.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in func
+     - Period in shift
+     - Domain
+   * - ``clk``
+     - ``clk`` (west)
+     - 1.25 ns
+     - 10 ns
+     - everything but the AXI4-Lite registers
+   * - ``aclk``
+     - ``aclk`` (west)
+     - 2.5 ns
+     - 10 ns
+     - AXI4-Lite registers
+
+``aclk`` comes from the chip's divider on the same source as ``clk``, and its rising edges fall on every other rising edge of ``clk``.
+The block receives it on a pin of its own, and the AXI4-Lite ports are timed against ``aclk`` itself.
+The block has no clock divider or clock mux.
+
+The paths between ``clk`` and ``aclk`` are synchronous and timed.
+The limit on the skew between the two pins (Palisade-VRF integration notes, Clocking) is added to the uncertainty of these paths in both directions, which with the present limit gives 65 ps for setup and 35 ps for hold.
+Within each clock the uncertainty is 40 ps for setup and 10 ps for hold, in both modes.
+Cells and nets carry derates of 5% early and late, and the SRAMs 10%, because they have only a typical view.
+Setup is closed at the SS corner (0.63 V, 100 °C), and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk``
+     - ``aclk``
+   * - func
+     - 0
+     - 1.25 ns
+     - 2.5 ns
+   * - shift
+     - 1
+     - 10 ns
+     - 10 ns, rising edges with those of ``clk``
+
+Port budgets count from the mean clock arrival at the registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+   * - ``in_*``, ``rd_*``
+     - south
+     - ``clk``
+     - 440 ps
+   * - ``cmd_*``, ``done_*``
+     - east
+     - ``clk``
+     - 625 ps
+   * - ``s_axi_*``
+     - north
+     - ``aclk``
+     - 1.25 ns
+   * - ``scan_in``, ``scan_out``
+     - west
+     - ``clk``
+     - 625 ps in func, 5 ns (half the shift period) in shift
+   * - ``rst_n``, ``aresetn``
+     - west
+     - none
+     - at most 1.25 ns to the first synchroniser stage, no hold check
+
+Between partitions, the path from a port to its register inside a partition takes at most 310 ps of the cycle on either side.
+The top's wiring between two partitions gets the rest, 1.25 ns less 40 ps of uncertainty and 2 x 310 ps, which is 590 ps.
+
+Scan.
+The design has full scan with 16 chains at the top (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), and every chain lies in one clock domain.
+The chains of a partition are stitched in the flow, between the partition's scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Content
+     - Clock
+   * - ``3k`` to ``3k + 2`` (k = 0 to 3)
+     - chains 0 to 2 of ``u_bank_group_k``, then some of the top's ``clk`` flops
+     - ``clk``
+   * - 12 to 14
+     - chains 0 to 2 of ``u_compress``, then some of the top's ``clk`` flops
+     - ``clk``
+   * - 15
+     - the top's ``aclk`` flops
+     - ``aclk``
+
+The top's ``clk`` flops are spread over chains 0 to 14 to balance their lengths.
+By the estimate in `Levels`_ a partition chain holds about 1,100 flops, the top adds about 180 to each of chains 0 to 14, and chain 15 holds about 100.
+The chain lengths have not yet been measured.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``vrf_clock_gate``, with the cell's ``SE`` pin driven by ``scan_en``, so every gated register shifts.
+The gates are instantiated in the RTL and not inferred.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Content
+     - Cell estimate
+     - Utilisation
+   * - ``vrf_bank_group``
+     - ``u_bank_group_0`` to ``u_bank_group_3`` (banks ``4k`` to ``4k + 3``)
+     - four banks, their queues, RMW sequencers and read muxing, 4 SRAMs
+     - 20,000
+     - 53%
+   * - ``vrf_compress``
+     - ``u_compress``
+     - prefix, index, crossbar and grant
+     - 19,000
+     - 50%
+   * - ``palisade_vrf``
+     - top
+     - ingress staging, read port, command and done, AXI4-Lite, resets
+     - 12,000 of its own
+     - channels of at most 12 um
+
+Utilisation is the area of standard cells and macros over the core area.
+The planned total is 4 x 20,000 + 19,000 + 12,000 = 111,000 placed cells, with scan.
+The placed cell counts have not yet been measured.
+
+``WRITE_QUEUE_DEPTH`` is planned at 16 and accepted from 8 to 24.
+It is set once in ``vrf_pkg`` and never overridden at instantiation.
+Cells are counted at the first synthesis and again after placement with scan, and the depth is then set within its range to bring the placed total nearest 111,000.
+If the total is still off at either end of the range, the planned size is corrected, and no logic is added or removed to reach it.
+
+Cells are mapped to LVT and RVT.
+SLVT is used only where a path needs it, the grant loop above all, and makes up at most 25% of the cells at each level.
+
+The floorplan below uses a register estimate of each level, from the pipeline and the port lists at a depth of 16.
+A bank group holds about 3,300 flops, of which 2,624 are queue entries (4 banks x 16 entries x 41 bits).
+The compress partition holds about 3,300 (the two-entry input buffer, 24 lanes of the rank register, the bank output register and the counters), and the top about 2,800, of which about 100 are on ``aclk``.
+
+Floorplan
+---------
+
+The die is about 350 x 175 um, which gives the 2:1 outline, and every top-level channel is at most 12 um wide.
+The bands run from bottom to top as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Content
+   * - south channel
+     - about 12 um
+     - top: ingress skid buffers and read response registers, each slot's above its pins, and the eastward crossbar bus
+   * - compress band
+     - about 15 um
+     - ``vrf_compress``, about 330 um wide, with edge channels of about 10 um, the east one holding the command queue and the done port
+   * - middle channel
+     - about 6 um
+     - top: read issue and its fanout, completion tracking, credit and done wiring
+   * - bank row
+     - about 130 um
+     - four ``vrf_bank_group`` instances, about 80 um wide with 8 um channels, bank group ``k`` above slots ``4k`` to ``4k + 3``, and the AXI4-Lite block at the north end of the channel between bank groups 1 and 2
+   * - north reserve
+     - about 12 um
+     - routing only, given up in revision B
+
+The heights add up to 12 + 15 + 6 + 130 + 12 = 175 um.
+Across the bank row, 4 x 80 um of bank groups and three 8 um channels leave 3 um at each edge (350 um in all), and the compress band's 330 um leaves 10 um at each edge.
+A slot's pins take 350 / 16, about 21.9 um, of the south edge, so four slots take 87.5 um, against 88 um for a bank group and a channel.
+Pin sides and the slot order are given in Palisade-VRF integration notes, Pins.
+
+Crossbar.
+The compress partition takes slot ``s`` at its south edge above slot ``s`` and delivers bank ``b`` at its north edge below bank ``b``, with no sideways jog.
+Rotation by base moves up to 16 lanes of 33 bits across the die's centre line, 528 wires, and the select and grant wires add some 40 more.
+A 15 um band holds about 630 usable horizontal tracks on M2, M4 and M6 after the power straps and the router's 25% derating, too few for that crossing and the partition's local wiring.
+The crossing is therefore split.
+Slots 8 to 15 reach the banks of the west half inside the partition (264 wires).
+Slots 0 to 7 reach the east half through the second set of inputs (``east_data``, ``east_mask``) on the east half of the partition's south edge, fed by a bus that the top runs east along the south channel from the ingress registers (264 wires, about half of that channel's usable tracks).
+The global routes of the compress partition and of the top must show no overflow at the centre line.
+The read data of bank group ``k`` runs straight down on M7 over the compress partition, about 35 um, to the response registers.
+
+Bank group.
+Every signal pin of a bank group is on its south edge, in bank order.
+The four SRAMs stand in two columns at the north end, each 16.72 um wide and 84 um tall, which leaves 46 um of a 130 um bank group below them.
+The west column is mirrored so that both columns' pins face a central channel of about 12 um, which holds the RMW logic and the hold buffers that the SRAM pins need.
+The queues sit between the SRAMs and the south edge.
+
+Top logic.
+The top's own cells sit in the channels.
+The skid buffers and response registers (about 1,600 flops, 580 um²) take about a seventh of the south channel's 4,200 um².
+The completion counters and the grant counts stored with each command (about 770 flops) stand in the middle channel, where ``bank_valid`` and ``write_done`` pass, because the 10 x 15 um east edge channel could not hold them beside the command queue.
+
+Sizes.
+The partition sizes are derived from the cell estimates and utilisations with the following ASAP7 figures: a cell row is 0.27 um high, ``fakeram_256x64`` is 16.72 x 42.0 um (702.2 um²), a scan flop (``SDFHx1_ASAP7_75t_R``) is 0.365 um², and other cells are taken at 0.08 um² on average, between a NAND2 (0.058 um²) and an AO22 (0.131 um²).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``vrf_bank_group``
+     - ``vrf_compress``
+     - top, own cells
+   * - cells, of which flops
+     - 20,000, 3,300
+     - 19,000, 3,300
+     - 12,000, 2,800
+   * - flop area
+     - 1,203 um²
+     - 1,203 um²
+     - 1,021 um²
+   * - other cell area
+     - 1,336 um²
+     - 1,256 um²
+     - 736 um²
+   * - SRAM area
+     - 2,809 um²
+     - none
+     - none
+   * - total
+     - 5,348 um²
+     - 2,459 um²
+     - 1,757 um²
+   * - core area at the utilisation
+     - 10,090 um² at 53%
+     - 4,918 um² at 50%
+     - none
+   * - size at that area
+     - 80 x 126.4 um (468 rows)
+     - 330 x 14.9 um (55 to 56 rows)
+     - channels
+   * - planned size and its utilisation
+     - 80 x 130 um, 51.4%
+     - 330 x 15 um, 49.7%
+     - channels
+
+The planned sizes lie within the estimate's error.
+With other cells at 0.06 to 0.10 um² the bank group would need 118 to 134 um of height at 53%, and the compress band 13.0 to 16.8 um at 50%.
+The widths are fixed by the slot pitch and the die, so the placed runs set the heights, and the bands keep the planned heights until then.
+The compress band must also keep enough tracks for the crossing, so it does not shrink below the height that its global route needs.
+The top's own cells take about 17% of the 10,500 um² of channels outside the north reserve.
+The die is 61,250 um², of which the partitions take 46,550 um².
+
+Revision B
+----------
+
+Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour, 10.5 um at 175 um, which leaves a die of 350 x 164.5 um.
+The north reserve absorbs the strip with 1.5 um to spare.
+For any bank row height ``h``, the reserve must be at least 6/94 of the 33 um + ``h`` below it, which is 10.4 um for ``h`` = 130 um.
+
+The bank groups, the compress partition, the AXI4-Lite block and every south, west and east pin stay where they are.
+Only the AXI4-Lite pins move, along the new north edge.
+Every west and east pin lies below 90% of the die height (157.5 um), so the cut never reaches them.
+The bank partition keeps its signed-off database.
+The compress partition may be reshaped at the same utilisation, and at the planned sizes it needs no reshaping.
+Every target holds for both revisions, and the hand-off includes a pin comparison showing the south, east and west edges unchanged.
+
+Power grid
+----------
+
+The partitions carry M1 and M2 rails and M5 and M6 straps, and have their supply pins on M6.
+The SRAM supply pins are M4 stripes across each macro, which M5 straps over the SRAM reach.
+The top adds M5 and M6 straps in its channels and M7 straps across the die, which land on the partitions' M6 straps, and has its supply pins on M7.
+
+The static drop limit of 2% per rail is divided between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop limit
+     - At the typical corner (0.7 V)
+   * - ``vrf_bank_group``
+     - 1%
+     - 7 mV
+   * - ``vrf_compress``
+     - 1%
+     - 7 mV
+   * - ``palisade_vrf``
+     - 1%, from its M7 pins to the partitions' pins
+     - 7 mV
+
+Each partition's drop is analysed with the power of its own workload run, and each SRAM is counted at 5 mW, 20 mW for a bank group.
+The top's drop is analysed with each partition loaded by its own signed-off power, SRAMs included, together with the top's own cells, because the top's straps carry the current of the whole block.
+None of these powers has been measured yet.
+
+Sign-off
+--------
+
+``signoff`` is run for each level (``signoff/vrf_bank_group.toml``, ``signoff/vrf_compress.toml`` and ``signoff/palisade_vrf.toml``) in the modes func and shift, the partitions first and then the top.
+The partitions are tested where they stand, by the top bench, and each copy of the bank group is simulated.
+
+The top bench prints three figures, which the top's configuration bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``bench_dense_compress_cycles``
+     - command acceptance to ``done_valid`` of a dense 256-element compress, with no reads
+     - 48 cycles
+   * - ``bench_write_latency_cycles``
+     - worst case, from acceptance of a one-beat compress's beat to its ``done_valid``, without contention
+     - 10 cycles
+   * - ``bench_read_latency_cycles``
+     - worst case, from an edge with ``rd_valid`` and ``rd_ready`` high to ``rd_data_valid``, without contention
+     - 6 cycles
+
+The bench prints them as ``FIGURE dense_compress_cycles``, ``FIGURE write_latency_cycles`` and ``FIGURE read_latency_cycles``, and ``signoff`` adds the ``bench_`` prefix.
+The project's own scripts cover the rest: a shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and a floorplan check of utilisation, keep-outs, pin sides, macro orientation, chains and routing layers.
