@@ -206,6 +206,8 @@ Pairing.
 Commands wait in a four-entry queue.
 A beat leaves the skid buffer when a command with beats still to take is present, carrying that command's register and its first and last flags.
 A command for zero beats sends one empty beat (mask 0, first and last) of its own, so that its completion is ordered with the others.
+A command is filled once the beats accepted at ingress, counted in order of acceptance, cover all of its beats.
+A filled command's last beat can still wait in the skid buffer, so filling is counted at ingress and not where beats leave for the compress partition.
 
 Completion.
 For each bank the top counts grants (``bank_valid``) and writes (``write_done``) in 8-bit counters.
@@ -220,7 +222,7 @@ A request register takes each accepted read.
 An ordinary read that must wait moves to a parking register when that is free, and the request register can then take another read.
 A waiting ordinary read in the parking register is issued first.
 An ordinary read waits while any unwritten command in the queue has its register.
-A source read waits while any unwritten command whose beats have all been paired has its register.
+A source read waits while any unwritten filled command has its register.
 An issued read sets ``rd_issue`` towards all four bank groups, and a three-stage delay line marks the edge at which the response register takes ``rd_data``.
 
 Grant and credits
@@ -330,11 +332,11 @@ There is one parking register, so a second ordinary read that must wait stays in
 Source reads cannot be accepted meanwhile, so the datapath must not leave two ordinary reads waiting while a compress still needs source reads (Palisade-VRF integration notes, Datapath rules).
 
 Source reads.
-A source read waits only for unwritten commands whose beats have all been paired.
+A source read waits only for unwritten filled commands.
 It does not wait for the compress that is taking beats, so a compress can fetch its own source, and an in-place compress its own destination.
 A source read passes an ordinary read that waits in the parking register, source reads issue in order among themselves, and ``rd_data_source`` marks their responses.
 The datapath presents the source reads of a compress only after the last beat of the previous compress has been accepted.
-Every command whose result a source read needs has then been paired in full, so the read waits for it.
+Every command whose result a source read needs is then filled, so the read waits for it.
 
 Read priority.
 The ``READ_PRIO`` setting acts only where the top issues reads.
