@@ -51,8 +51,10 @@ The skew between the ``clk`` and ``aclk`` pins must stay within the limit given 
 
 Each reset is synchronised in its own domain by two flip-flops without asynchronous clear, so both assertion and release take effect two edges after the pin changes.
 A reset must be held low for at least four edges of its clock.
-Every ready and valid output of a domain is the AND of its register and that domain's synchroniser output, so no port completes a transfer from the edge at which the domain enters reset until it leaves it.
-The ready outputs rise at the first edge after the synchroniser releases, so the first transfer can complete at the second edge after release.
+Every ready and valid output of a domain is the AND of its register and that domain's synchroniser output.
+The last transfer before a reset can complete at the edge at which the synchroniser output falls, and it is then lost with the rest of the domain's state.
+No transfer completes after that edge until the reset ends.
+The ready registers reset to 0 and rise at the first edge after the synchroniser releases, so the first transfer can complete at the second edge after release.
 
 A ``clk`` reset alone clears every compress, read and done in flight, the command queue and the status and event counters.
 The SRAM contents are kept, except that an element whose write had not happened is lost.
@@ -175,17 +177,20 @@ A compress is ordered at the edge that accepts its command.
 An ordinary read sees the result of every compress ordered before it or at the same edge, and of none ordered after it.
 It waits until the last element of each such compress to its register has been written.
 A held done never delays a read.
-While any read waits, ``cmd_ready`` is low, so no compress can be ordered between a waiting read and its issue.
+``cmd_ready`` falls at every edge that accepts a read and stays low while any accepted read has not issued, so no compress can be ordered between a read and its issue.
+A steady stream of reads therefore keeps commands out.
 
 A source read waits only for compresses to its register whose beats have all been accepted.
 It does not wait for the compress that is taking beats, nor for commands accepted after that one, so a compress can fetch its own source, and an in-place compress (source and destination the same) can fetch its own destination.
-The datapath must present the source reads of a compress only after the last beat of the previous compress has been accepted.
+The datapath must present the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
+While an accepted compress still has beats to come, at most one ordinary read may be outstanding (accepted and not yet answered), since a second one that must wait holds the port and keeps out the source reads that the compress needs.
 
 Two compresses to one register are applied in command order, so the second overwrites the elements that both write.
 Element writes never reorder within a register.
 
 Read latency without contention is 5 cycles from the accepting edge to the edge after which ``rd_data_valid`` is high.
-The latency of a write, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 9 cycles when its command was accepted no later than its beat.
+The latency of a write without contention, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 9 cycles when its command was accepted no later than its beat.
+A dense 256-element compress on an idle unit (nothing outstanding when its command is accepted, no reads) gives ``done_valid`` within 48 cycles of its command, and a sustained stream of dense compresses gives one done every 32 cycles.
 
 Misuse
 ------
@@ -239,6 +244,7 @@ AXI4-Lite
 
 The write address and data can arrive in either order or together.
 One write and one read are handled at a time.
+A read and a write of one register at the same ``aclk`` edge return the value from before the write.
 Address bits ``[1:0]`` are ignored, and ``s_axi_wstrb`` selects the bytes written.
 
 .. list-table::
@@ -295,8 +301,8 @@ Address bits ``[1:0]`` are ignored, and ``s_axi_wstrb`` selects the bytes writte
      - 0
      - beats whose ``in_reg`` differed from their command's register
 
-With compress enable at 0, ``in_ready`` and ``cmd_ready`` are low, and work already accepted completes.
-With read enable at 0, ``rd_ready`` is low, and reads already accepted complete.
+With compress enable at 0, ``cmd_ready`` is low, and ``in_ready`` takes only the beats that accepted commands still need, so work already accepted completes.
+With read enable at 0, ``rd_ready`` is low while no accepted ordinary read is waiting, so that the source reads of a compress that such a read waits for can still be accepted.
 With count enable at 0, the event counters hold.
 The counters are 32 bits wide, count in the ``clk`` domain and wrap.
 A read of a counter returns a value that was current within two ``clk`` cycles of the read address being accepted.

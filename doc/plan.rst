@@ -192,7 +192,7 @@ Instance ``u_bank_group_k`` holds banks ``4k`` to ``4k+3``, and its local bank `
      - the selected half of each bank's row, at edge 4 of the read
 
 An element enters the bank's in-order write queue (``WRITE_QUEUE_DEPTH`` entries) or, when the queue is empty and the sequencer idle, goes straight to the sequencer.
-The sequencer reads the element's row at one edge and writes the merged row at the next.
+The sequencer reads the element's row at one edge and, unless a read takes the next edge, writes the merged row at that next edge, with the SRAM's read data passing through the merge multiplexer straight to its write data (218 ps of access time, a multiplexer and the setup fit a cycle).
 A read registered in the input register takes the port of every bank at the following edge.
 An RMW whose read edge has passed registers the merged row at the next edge and writes it at the first edge that no read takes.
 The next RMW starts only after the previous one has written, since overlapping them would read a row before its earlier write.
@@ -206,13 +206,15 @@ Pairing.
 Commands wait in a four-entry queue.
 A beat leaves the skid buffer when a command with beats still to take is present, carrying that command's register and its first and last flags.
 A command for zero beats sends one empty beat (mask 0, first and last) of its own, so that its completion is ordered with the others.
+The pairing stage sends that empty beat when the command becomes the oldest with beats to pair, ahead of any beat held in the skid buffer, since held beats belong to later commands.
 A command is filled once the beats accepted at ingress, counted in order of acceptance, cover all of its beats.
 A filled command's last beat can still wait in the skid buffer, so filling is counted at ingress and not where beats leave for the compress partition.
 
 Completion.
 For each bank the top counts grants (``bank_valid``) and writes (``write_done``) in 8-bit counters.
 At ``retire_valid`` the grant counts, including that cycle's grants, are stored with the oldest command that has not retired.
-The oldest unwritten command becomes written once every bank's write count has reached its stored grant count.
+The oldest unwritten command becomes written once it has retired and, for every bank, the write count minus its stored grant count, taken modulo 256, is below 128.
+An equality test would not serve, because a bank can write an element of the next compress in the same cycle as the last element of this one.
 The counts are compared modulo 256, which is safe because at most ``WRITE_QUEUE_DEPTH`` + 4 elements of a bank are outstanding at any time.
 Written commands therefore form a prefix of the queue.
 The done of a written command is offered in command order, and the command leaves the queue when its done is taken.
@@ -371,7 +373,9 @@ Every ready and valid output is the AND of its register and its domain's synchro
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
 
 The AND gate is the only logic between the output register and the pin, and both of its inputs come from registers, so the path is timed within the port budget.
-No port completes a transfer from the edge at which its domain enters reset until it leaves reset.
+The last transfer before a reset can complete at the edge at which the synchroniser output falls, and none completes after it until the reset ends.
+The ready registers reset to 0.
+A register that has a reset value and sits behind a clock gate has the reset in its gate's enable, so that a reset with no other activity still reaches it.
 
 A reset of one domain leaves the other running, with the effects given in Palisade-VRF interface, Clocks and resets.
 The signals that cross from a domain in reset carry its reset values, which the other domain reads as ordinary values over the timed crossing.
