@@ -107,7 +107,7 @@ Sizes and results
      - 1 bank, depth 2, 2 rows of 2 halves, 4 data values, grant and read choices at every edge
      - 3,601,276
      - 22,372,364
-     - 26 s
+     - 19 to 27 s
 
 Times are for the verifier on 15 threads. Compiling both verifiers adds about a minute.
 Both models report no error.
