@@ -1,0 +1,14 @@
+# placed abstract of a partition
+# One corner a session, because a view written with both corners loaded takes the slow corner's
+# clock-to-output for the fast one too. The SDC leaves the clock pin's driver out of these views.
+set single_corner $::env(ABSTRACT_CORNER)
+set stage_input $::env(LEVEL_DIR)/$::env(ABSTRACT_SOURCE).odb
+set ::timing_model_view 1
+source $::env(FLOW_DIR)/load.tcl
+
+estimate_parasitics -placement
+write_timing_model -scene $single_corner -library_name ${design}_$single_corner \
+  $level_dir/${design}_$single_corner.lib
+if {$single_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+}

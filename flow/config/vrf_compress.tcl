@@ -1,0 +1,26 @@
+set design vrf_compress
+set partition_blackboxes {}
+
+# synthesis
+set abc_delay_ps 1000
+
+# floorplan
+set die_width 330.0
+set core_margin 0.54
+set utilisation 0.50
+set macro_halo 1.0
+set grant_width 40.0
+
+# power grid
+set supply_pin_layer M6
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_chain_count 3
+set scan_chain_shape east
+set scan_bin 5.0
+
+# routing
+set top_routing_layer M6
