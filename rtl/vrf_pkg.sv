@@ -1,7 +1,7 @@
 package vrf_pkg;
 
   // sizing
-  localparam int WRITE_QUEUE_DEPTH = 16;
+  localparam int WRITE_QUEUE_DEPTH = 24;
   localparam int COMMAND_QUEUE_DEPTH = 4;
 
   // geometry
