@@ -1,0 +1,960 @@
+    // workload: sustained compresses and reads, and the dense compress figure (R6 at depth 8)
+    task automatic test_workload();
+      int tag;
+      longint start;
+      longint finish;
+      longint elements;
+      int tags[6];
+      int interval;
+      reset_all();
+      fill(0, 7);
+
+      // dense compress, no reads
+      tag = push_compress(5'd8, 16, 100, 0, MARK_DENSE);
+      wait_idle();
+      if (dense_cycles < 0) begin
+        model.fail("dense compress gave no done");
+      end else begin
+        $display("FIGURE dense_compress_cycles %0d", dense_cycles);
+        if (dense_cycles > DENSE_COMPRESS_LIMIT) begin
+          model.fail($sformatf("dense compress took %0d cycles, limit %0d", dense_cycles, DENSE_COMPRESS_LIMIT));
+        end
+      end
+
+      // a stream of dense compresses gives a done every 32 cycles
+      for (int i = 0; i < 6; i++) begin
+        tags[i] = push_compress(5'(9 + i), 16, 100);
+      end
+      wait_idle();
+      interval = (command_done_edge_of_tag[tags[5]] - command_done_edge_of_tag[tags[1]] + 3) / 4;
+      $display("FIGURE dense_stream_cycles_per_done %0d", interval);
+      if (interval > 32) begin
+        model.fail($sformatf("a stream of dense compresses gave a done every %0d cycles, specified 32", interval));
+      end
+
+      // steady mix
+      start = edge_count;
+      elements = model.elements_counter;
+      done_ready_mode = 2;
+      done_ready_percent = 85;
+      for (int i = 0; i < 36; i++) begin
+        void'(push_compress(5'($urandom_range(31, 8)), $urandom_range(16, 4), (i % 3 == 0) ? 100 : -1));
+      end
+      for (int i = 0; i < 160; i++) begin
+        void'(push_read(5'($urandom_range(31)), 4'($urandom_range(15)), 1'b0, start + 4 * i + $urandom_range(3)));
+      end
+      $display("FIGURE workload_start_ns %0d", longint'(edge_count * period_ns));
+      wait_idle(20000);
+      finish = edge_count;
+      $display("FIGURE workload_end_ns %0d", longint'(edge_count * period_ns));
+      $display("FIGURE workload_cycles %0d", finish - start);
+      $display("workload: %0d elements written in %0d cycles", model.elements_counter - elements, finish - start);
+      done_ready_mode = 1;
+      read_back(8, 31);
+    endtask
+
+    // latency: one-beat compresses and reads, each alone
+    task automatic test_latency();
+      logic [15:0] masks[6] = '{16'h0001, 16'h8000, 16'hFFFF, 16'h00F0, 16'h1248, 16'h0000};
+      int lead;
+      int tag;
+      reset_all();
+      fill(0, 1);
+
+      // write path without contention, command before or with the beat
+      for (int i = 0; i < 6; i++) begin
+        for (int lead_index = 0; lead_index < 3; lead_index++) begin
+          lead = lead_index == 0 ? 0 : (lead_index == 1 ? 1 : 4);
+          void'(push_command(5'(2 + i), 5'd1, edge_count + 2, MARK_WRITE_LATENCY));
+          push_beat(5'(2 + i), masks[i], random_data(), edge_count + 2 + lead);
+          wait_idle();
+          wait_cycles(4);
+        end
+      end
+
+      // reads alone, to filled, just written and never written registers
+      for (int i = 0; i < 12; i++) begin
+        tag = push_read(5'($urandom_range(7)), 4'($urandom_range(15)), 1'b0, 0, READ_LATENCY_LIMIT, 1'b1);
+        wait_read(tag);
+        wait_cycles(3);
+      end
+      tag = push_compress(5'd9, 1, 100);
+      wait_idle();
+      tag = push_read(5'd9, 4'd0, 1'b0, 0, READ_LATENCY_LIMIT, 1'b1);
+      wait_read(tag);
+      tag = push_read(5'd1, 4'd3, 1'b1, 0, READ_LATENCY_LIMIT, 1'b1);
+      wait_read(tag);
+      wait_idle();
+
+      if (timed_writes == 0 || timed_reads == 0) begin
+        model.fail("latency run measured nothing");
+      end
+      $display("FIGURE write_latency_cycles %0d", worst_write_latency);
+      $display("FIGURE read_latency_cycles %0d", worst_read_latency);
+      if (worst_write_latency > WRITE_LATENCY_LIMIT) begin
+        model.fail($sformatf("write latency %0d cycles, limit %0d", worst_write_latency, WRITE_LATENCY_LIMIT));
+      end
+    endtask
+
+    // R7 clk-domain reset alone in mid-traffic with every valid held high
+    task automatic test_reset_clk();
+      logic [31:0] data;
+      logic [1:0] response;
+      longint release_edge;
+      reset_all();
+      fill(0, 3);
+      axi_write_checked(ADDR_READ_PRIO, 32'h0000_0801);
+      axi_write_checked(ADDR_CTRL, 32'h0000_0007);
+
+      for (int i = 0; i < 40; i++) begin
+        void'(push_compress(5'(8 + i % 8), $urandom_range(6, 2), -1));
+      end
+      for (int i = 0; i < 200; i++) begin
+        void'(push_read(5'($urandom_range(15)), 4'($urandom_range(15))));
+      end
+      done_ready_mode = 1;
+      wait_cycles(37);
+
+      assert_resets(1'b1, 1'b0);
+      wait_cycles(3);
+      axi_read(ADDR_READ_PRIO, data, response);
+      if (data[15:0] !== 16'h0801 || response !== RESP_OKAY) begin
+        model.fail($sformatf("READ_PRIO during clk-domain reset: expected 00000801, seen %08h response %0d", data, response));
+      end
+      wait_cycles(9 - 3);
+      release_resets(1'b1, 1'b0);
+      release_edge = edge_count;
+
+      // every valid is still high, so each port transfers as soon as it may
+      wait_cycles(12);
+      $display("after clk-domain reset released after edge %0d: first beat at edge %0d, command at %0d, read at %0d",
+               release_edge, first_beat_after_reset, first_command_after_reset, first_read_after_reset);
+      if (first_beat_after_reset < 0 || first_beat_after_reset > release_edge + 6) begin
+        model.fail($sformatf("no beat accepted within 6 edges of clk-domain reset release (first at %0d)", first_beat_after_reset));
+      end
+      if (first_command_after_reset < 0 || first_command_after_reset > release_edge + 6) begin
+        model.fail($sformatf("no command accepted within 6 edges of clk-domain reset release (first at %0d)", first_command_after_reset));
+      end
+      if (first_read_after_reset < 0 || first_read_after_reset > release_edge + 6) begin
+        model.fail($sformatf("no read accepted within 6 edges of clk-domain reset release (first at %0d)", first_read_after_reset));
+      end
+      if ((first_beat_after_reset >= 0 && first_beat_after_reset < release_edge + 4)
+          || (first_command_after_reset >= 0 && first_command_after_reset < release_edge + 4)
+          || (first_read_after_reset >= 0 && first_read_after_reset < release_edge + 4)) begin
+        model.fail("transfer before the second edge after synchroniser release");
+      end
+
+      wait_cycles(30);
+      settle();
+
+      // registers written before the reset keep their contents
+      read_back(0, 3);
+      read_back(8, 15);
+      axi_check_all();
+    endtask
+
+    // R7 aclk-domain reset alone in mid-traffic; compresses keep running
+    task automatic test_reset_axi();
+      axi_item_t item;
+      longint release_edge;
+      int post_write;
+      int post_read_ctrl;
+      int post_read_prio;
+      reset_all();
+      fill(0, 1);
+      axi_write_checked(ADDR_READ_PRIO, 32'h0000_2001);
+      axi_write_checked(ADDR_CTRL, 32'h0000_0007);
+
+      for (int i = 0; i < 24; i++) begin
+        void'(push_compress(5'(2 + i % 8), $urandom_range(8, 2), -1));
+      end
+      for (int i = 0; i < 60; i++) begin
+        void'(push_read(5'($urandom_range(1)), 4'($urandom_range(15)), 1'b0, edge_count + 3 * i));
+      end
+      done_ready_mode = 2;
+      done_ready_percent = 70;
+
+      // a write and a read stream, so that every AXI4-Lite valid is high at reset
+      for (int i = 0; i < 12; i++) begin
+        item.address = ADDR_READ_PRIO;
+        item.data = 32'h0000_3001 + (i << 8);
+        item.strobe = 4'hF;
+        item.id = next_axi_id++;
+        item.not_before = 0;
+        aw_queue.push_back(item);
+        w_queue.push_back(item);
+        item.address = (i % 2 == 0) ? ADDR_CTRL : ADDR_BEATS;
+        item.id = next_axi_id++;
+        ar_queue.push_back(item);
+      end
+      wait_cycles(21);
+
+      assert_resets(1'b0, 1'b1);
+      wait_cycles(7);
+      while (!axi_reset_acted) begin
+        next_cycle();
+      end
+
+      // requeue a fresh access on each channel while the domain is in reset
+      while (aw_queue.size() > 0) begin
+        void'(aw_queue.pop_back());
+      end
+      while (w_queue.size() > 0) begin
+        void'(w_queue.pop_back());
+      end
+      while (ar_queue.size() > 0) begin
+        void'(ar_queue.pop_back());
+      end
+      aw_shown = 1'b0;
+      w_shown = 1'b0;
+      ar_shown = 1'b0;
+      item.address = ADDR_READ_PRIO;
+      item.data = READ_PRIO_RESET;
+      item.strobe = 4'hF;
+      item.not_before = 0;
+      item.id = next_axi_id++;
+      post_write = item.id;
+      aw_queue.push_back(item);
+      w_queue.push_back(item);
+      item.address = ADDR_CTRL;
+      item.id = next_axi_id++;
+      post_read_ctrl = item.id;
+      ar_queue.push_back(item);
+      item.address = ADDR_READ_PRIO;
+      item.id = next_axi_id++;
+      post_read_prio = item.id;
+      ar_queue.push_back(item);
+      wait_cycles(12 - 7);
+      release_resets(1'b0, 1'b1);
+      release_edge = edge_count;
+
+      wait_cycles(40);
+      $display("after aclk-domain reset released after edge %0d: first aw at edge %0d, w at %0d, ar at %0d",
+               release_edge, first_aw_after_reset, first_w_after_reset, first_ar_after_reset);
+      if (first_aw_after_reset < 0 || first_aw_after_reset > next_axi_edge(release_edge) + 8) begin
+        model.fail($sformatf("no AXI4-Lite write address accepted within 4 aclk edges of release (first at %0d)", first_aw_after_reset));
+      end
+      if (first_ar_after_reset < 0 || first_ar_after_reset > next_axi_edge(release_edge) + 8) begin
+        model.fail($sformatf("no AXI4-Lite read address accepted within 4 aclk edges of release (first at %0d)", first_ar_after_reset));
+      end
+      if (!b_resp_of.exists(post_write) || b_resp_of[post_write] !== RESP_OKAY) begin
+        model.fail("first AXI4-Lite write after aclk-domain reset not answered with OKAY");
+      end
+      if (!r_data_of.exists(post_read_ctrl) || r_data_of[post_read_ctrl][2:0] !== CTRL_RESET[2:0]) begin
+        model.fail($sformatf("CTRL after aclk-domain reset: expected %08h, seen %08h", CTRL_RESET,
+                             r_data_of.exists(post_read_ctrl) ? r_data_of[post_read_ctrl] : 32'hx));
+      end
+      if (!r_data_of.exists(post_read_prio) || (r_data_of[post_read_prio] & READ_PRIO_FIELDS) !== READ_PRIO_RESET) begin
+        model.fail($sformatf("READ_PRIO after aclk-domain reset: expected %08h, seen %08h", READ_PRIO_RESET,
+                             r_data_of.exists(post_read_prio) ? r_data_of[post_read_prio] : 32'hx));
+      end
+
+      // the clk domain went on undisturbed
+      done_ready_mode = 1;
+      wait_idle(6000);
+      read_back(2, 9);
+      axi_check_all();
+    endtask
+
+    // R4 reads at every phase of a bank's read-modify-write
+    task automatic test_read_phases();
+      logic [15:0] masks[3] = '{16'h0001, 16'h0020, 16'hFFFF};
+      longint start;
+      int tag;
+      reset_all();
+      fill(1, 3);
+      for (int m = 0; m < 3; m++) begin
+        for (int same = 0; same < 2; same++) begin
+          for (int offset = 0; offset <= 12; offset++) begin
+            start = edge_count + 2;
+            void'(push_command(5'd1, 5'd1, start));
+            push_beat(5'd1, masks[m], random_data(), start);
+            tag = push_read(same ? 5'd1 : 5'(2 + offset % 2), 4'd0, 1'b0, start + offset);
+            wait_idle();
+            if (read_accept_edge_of_tag[tag] != start + offset) begin
+              $display("note: read meant for edge %0d accepted at edge %0d, so that phase went untested", start + offset, read_accept_edge_of_tag[tag]);
+            end
+          end
+        end
+      end
+
+      // 17 elements put elements 0 and 16 into one row of bank 0, and a read of
+      // another register meets every edge of the second element's RMW
+      for (int offset = 0; offset <= 16; offset++) begin
+        start = edge_count + 2;
+        void'(push_command(5'd1, 5'd2, start));
+        push_beat(5'd1, 16'hFFFF, random_data(), start);
+        push_beat(5'd1, 16'h0001, random_data(), start);
+        tag = push_read(5'd2, 4'd0, 1'b0, start + offset);
+        wait_idle();
+        tag = push_read(5'd1, 4'd0);
+        tag = push_read(5'd1, 4'd1);
+        wait_idle();
+      end
+
+      // R5 read before the command, then the same register
+      for (int offset = 0; offset <= 4; offset++) begin
+        start = edge_count + 2;
+        void'(push_read(5'd1, 4'd0, 1'b0, start));
+        void'(push_command(5'd1, 5'd1, start + offset));
+        push_beat(5'd1, 16'hFFFF, random_data(), start);
+        wait_idle();
+      end
+      read_back(1, 3);
+    endtask
+
+    // R3 R6 back-to-back compresses, same and different registers, dense and sparse
+    task automatic test_back_to_back();
+      reset_all();
+      fill(1, 4);
+      for (int pass = 0; pass < 2; pass++) begin
+        done_ready_mode = pass == 0 ? 1 : 2;
+        done_ready_percent = 40;
+        void'(push_compress(5'd1, 16, 100));
+        void'(push_compress(5'd2, 16, 100));
+        void'(push_compress(5'd2, 8, 50));
+        void'(push_compress(5'd1, 16, 100));
+        void'(push_compress(5'd3, 16, 25));
+        void'(push_compress(5'd3, 4, -1));
+        void'(push_compress(5'd4, 16, 100));
+        void'(push_compress(5'd1, 3, 70));
+        void'(push_compress(5'd4, 12, 90));
+        void'(push_compress(5'd5, 1, 100));
+        void'(push_compress(5'd6, 16, 100));
+        void'(push_compress(5'd6, 16, 100));
+        wait_idle();
+        read_back(1, 6);
+      end
+      done_ready_mode = 1;
+    endtask
+
+    // R1 R2 sparse and empty masks, spaced single elements, uneven credits
+    task automatic test_sparse();
+      longint start;
+      logic [31:0] replays;
+      reset_all();
+      fill(0, 3);
+
+      // R1 spaced one-element compresses, each meeting an empty bank 0 queue
+      start = edge_count + 2;
+      for (int i = 0; i < 48; i++) begin
+        void'(push_command(5'(4 + i % 4), 5'd1, start + 12 * i));
+        push_beat(5'(4 + i % 4), single_lane(), random_data(), start + 12 * i);
+      end
+      wait_idle();
+
+      // R1 one element per beat, so every bank takes 48 spaced elements
+      for (int i = 0; i < 48; i++) begin
+        void'(push_command(5'(8 + i % 4), 5'd16));
+        for (int b = 0; b < 16; b++) begin
+          push_beat(5'(8 + i % 4), single_lane(), random_data());
+        end
+      end
+      wait_idle(8000);
+      read_back(4, 11);
+
+      // R2 uneven credits: the commands are taken first, since a read keeps
+      // commands out until it issues, then a read stream holds the banks
+      // while sparse beats queue behind it
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) begin
+          axi_write_checked(ADDR_READ_PRIO, 32'h0000_0C01);
+          wait_cycles(ENABLE_SETTLE_CYCLES);
+        end
+        start = edge_count + 2;
+        for (int i = 0; i < 4; i++) begin
+          void'(push_command(5'(12 + i), 5'd16, start));
+        end
+        for (int i = 0; i < 100; i++) begin
+          void'(push_read(5'($urandom_range(3)), 4'($urandom_range(15)), 1'b0, start + 6 + i));
+        end
+        for (int i = 0; i < 4; i++) begin
+          for (int b = 0; b < 16; b++) begin
+            case ($urandom_range(4))
+              0: push_beat(5'(12 + i), 16'h0000, random_data(), start + 10);
+              1: push_beat(5'(12 + i), single_lane(), random_data(), start + 10);
+              2: push_beat(5'(12 + i), 16'hFFFF, random_data(), start + 10);
+              default: push_beat(5'(12 + i), random_mask($urandom_range(100)), random_data(), start + 10);
+            endcase
+          end
+        end
+        wait_idle(8000);
+        read_back(12, 15);
+      end
+      axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET);
+
+      // empty compresses among others
+      void'(push_compress(5'd16, 3, 0));
+      void'(push_compress(5'd17, 2, 100));
+      void'(push_compress(5'd16, 1, 0));
+      wait_idle();
+      read_replays(replays);
+      $display("sparse: REPLAYS reads %0d", replays);
+      axi_check_all();
+    endtask
+
+    // R8 done_ready held low while reads of completed registers return
+    task automatic test_done_backpressure();
+      int tags[5];
+      int tag;
+      reset_all();
+      fill(1, 5);
+      for (int pass = 0; pass < 2; pass++) begin
+        done_ready_mode = 0;
+        tags[0] = push_compress(5'd1, 2, 100);
+        tags[1] = push_compress(5'd2, 1, 60);
+        tags[2] = push_compress(5'd3, 16, 100);
+        tags[3] = push_compress(5'd4, 3, -1);
+        tags[4] = push_compress(5'd5, 1, 100);
+        wait_cycles(120);
+        if (command_accept_edge_of_tag.exists(tags[4])) begin
+          model.fail("fifth command accepted while four were outstanding");
+        end
+        if (model.outstanding() != 4) begin
+          model.fail($sformatf("expected 4 commands outstanding with dones held, model has %0d", model.outstanding()));
+        end
+        axi_check(ADDR_STATUS);
+        for (int r = 2; r <= 4; r++) begin
+          for (int b = 0; b < 3; b++) begin
+            tag = push_read(5'(r), 4'(b * 5), 1'b0, 0, READ_LATENCY_LIMIT);
+            wait_read(tag);
+          end
+        end
+        done_ready_mode = pass == 0 ? 1 : 2;
+        done_ready_percent = 30;
+        wait_idle();
+        for (int i = 1; i < 5; i++) begin
+          if (command_done_edge_of_tag[tags[i]] < command_done_edge_of_tag[tags[i - 1]]) begin
+            model.fail("dones out of command order");
+          end
+        end
+        done_ready_mode = 1;
+      end
+      read_back(1, 5);
+    endtask
+
+    // misuse of the ingress, command and AXI4-Lite ports
+    task automatic test_misuse();
+      logic [31:0] previous;
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [11:0] unmapped[5] = '{12'h00C, 12'h028, 12'h100, 12'h800, 12'hFFC};
+      logic [11:0] read_only[7] = '{ADDR_STATUS, ADDR_BEATS, ADDR_ELEMENTS, ADDR_DONES, ADDR_READS, ADDR_REPLAYS, ADDR_MISMATCH};
+      reset_all();
+      fill(1, 8);
+
+      // beats without a command: two are held, the third waits
+      for (int i = 0; i < 3; i++) begin
+        push_beat(5'd1, random_mask(60), random_data());
+      end
+      wait_cycles(30);
+      if (model.held_beat_count() != 2 || beat_queue.size() != 1) begin
+        model.fail($sformatf("beats without a command: expected 2 held and 1 waiting, seen %0d held and %0d waiting",
+                             model.held_beat_count(), beat_queue.size()));
+      end
+      axi_check(ADDR_STATUS);
+      void'(push_command(5'd1, 5'd3));
+      wait_idle();
+
+      // more beats than commanded: the extra beat belongs to the next command
+      void'(push_command(5'd2, 5'd2));
+      for (int i = 0; i < 3; i++) begin
+        push_beat(5'd2, random_mask(80), random_data());
+      end
+      wait_cycles(25);
+      void'(push_command(5'd3, 5'd1));
+      wait_idle();
+
+      // fewer beats than commanded: the compress takes the next beats accepted
+      void'(push_command(5'd3, 5'd3));
+      push_beat(5'd3, 16'hFFFF, random_data());
+      push_beat(5'd3, 16'h00FF, random_data());
+      wait_cycles(25);
+      void'(push_command(5'd4, 5'd2));
+      for (int i = 0; i < 3; i++) begin
+        push_beat(5'd4, random_mask(50), random_data());
+      end
+      wait_idle();
+
+      // in_reg differs from cmd_reg
+      void'(push_command(5'd5, 5'd2));
+      push_beat(5'd9, 16'hFFFF, random_data());
+      push_beat(5'd5, 16'hF0F0, random_data());
+      wait_idle();
+
+      // cmd_beats of 0 among others, and alone
+      void'(push_compress(5'd1, 1, 100));
+      void'(push_command(5'd6, 5'd0));
+      void'(push_compress(5'd2, 2, 50));
+      void'(push_command(5'd6, 5'd0));
+      wait_idle();
+      void'(push_command(5'd7, 5'd0));
+      wait_idle();
+
+      // cmd_beats above 16: elements past 255 wrap in order
+      void'(push_compress(5'd7, 17, 100));
+      void'(push_compress(5'd8, 31, -1));
+      void'(push_compress(5'd6, 20, 100));
+      wait_idle(6000);
+      read_back(1, 9);
+
+      // AXI4-Lite unmapped and read-only addresses
+      foreach (unmapped[i]) begin
+        axi_check(unmapped[i]);
+        axi_write_checked(unmapped[i], 32'hFFFF_FFFF);
+      end
+      foreach (read_only[i]) begin
+        axi_read(read_only[i], previous, response);
+        axi_write_checked(read_only[i], 32'h5A5A_5A5A, 4'hF, i % 3 - 1);
+        axi_read(read_only[i], data, response);
+        if (data !== previous) begin
+          model.fail($sformatf("write to read-only %03h changed it from %08h to %08h", read_only[i], previous, data));
+        end
+      end
+      axi_check_all();
+    endtask
+
+    // R9 every AXI4-Lite register and counter, enables and read priority
+    task automatic test_counters();
+      logic [31:0] replays;
+      logic [31:0] replays_after;
+      int tag;
+      int latency;
+      longint start;
+      reset_all();
+      axi_check_all();
+      read_replays(replays);
+      if (replays !== 0) begin
+        model.fail($sformatf("REPLAYS after reset: expected 0, seen %0d", replays));
+      end
+
+      // a dense compress, then back-to-back dones
+      void'(push_compress(5'd1, 16, 100));
+      wait_idle();
+      axi_check_all();
+      done_ready_mode = 0;
+      for (int i = 0; i < 4; i++) begin
+        void'(push_compress(5'(2 + i), 1, -1));
+      end
+      wait_cycles(40);
+      axi_check(ADDR_STATUS);
+      done_ready_mode = 1;
+      wait_idle();
+      axi_check_all();
+      for (int i = 0; i < 5; i++) begin
+        void'(push_read(5'(1 + i), 4'(i)));
+      end
+      wait_idle();
+      axi_check_all();
+
+      // a one-beat compress alone replays nothing
+      read_replays(replays);
+      void'(push_compress(5'd6, 1, 100));
+      wait_idle();
+      read_replays(replays_after);
+      if (replays_after !== replays) begin
+        model.fail($sformatf("REPLAYS changed from %0d to %0d over a lone one-beat compress", replays, replays_after));
+      end
+
+      // a read waiting on a compress short of beats
+      void'(push_command(5'd7, 5'd2));
+      push_beat(5'd7, 16'hFFFF, random_data());
+      wait_cycles(6);
+      tag = push_read(5'd7, 4'd0);
+      wait_cycles(12);
+      axi_check(ADDR_STATUS);
+      push_beat(5'd7, 16'hFFFF, random_data());
+      wait_idle();
+
+      // write strobes, address bits [1:0] and the order of address and data
+      axi_write_checked(ADDR_CTRL, 32'h0000_0000, 4'h0);
+      axi_write_checked(ADDR_READ_PRIO, 32'h0000_3001, 4'h1, 2);
+      axi_check(ADDR_READ_PRIO);
+      axi_write_checked(ADDR_READ_PRIO + 12'h2, 32'h0000_2000, 4'h2, -2);
+      axi_check(ADDR_READ_PRIO + 12'h1);
+      axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET, 4'hF, 1);
+      axi_check(ADDR_READ_PRIO);
+
+      // a read and a write of one register offered together
+      for (int skew = 0; skew < 3; skew++) begin
+        check_read_beside_write(32'h0000_0400 + (skew << 12) + skew, skew);
+      end
+      axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET);
+
+      // count enable
+      set_ctrl(32'h0000_0003);
+      model.count_enable = 1'b0;
+      void'(push_compress(5'd8, 2, 100));
+      void'(push_read(5'd8, 4'd0));
+      void'(push_command(5'd9, 5'd1));
+      push_beat(5'd10, 16'h0001, random_data());
+      wait_idle();
+      axi_check_all();
+      set_ctrl(32'h0000_0007);
+      model.count_enable = 1'b1;
+      void'(push_compress(5'd8, 2, 100));
+      wait_idle();
+      axi_check_all();
+
+      // compress enable: an accepted command still takes its beats, and
+      // neither a new command nor a beat beyond those is taken
+      tag = push_command(5'd10, 5'd16);
+      wait_command_accepted(tag);
+      set_ctrl(32'h0000_0006);
+      for (int b = 0; b < 18; b++) begin
+        push_beat(5'd10, 16'hFFFF, random_data());
+      end
+      void'(push_command(5'd11, 5'd2));
+      wait_cycles(80);
+      if (!command_done_edge_of_tag.exists(tag)) begin
+        model.fail($sformatf("a compress accepted before compress enable fell did not complete: %0d of its 16 beats taken in 80 cycles",
+                             model.commands[model.commands.size() - 1].beats_taken));
+      end
+      set_ctrl(32'h0000_0007);
+      wait_idle();
+      foreach (model.commands[c]) begin
+        if (model.commands[c].accept_edge == command_accept_edge_of_tag[tag]) begin
+          $display("counters: compress with enable at 0: command at edge %0d, beats at edges %0d to %0d, done at edge %0d",
+                   model.commands[c].accept_edge, model.commands[c].first_beat_edge, model.commands[c].last_beat_edge,
+                   model.commands[c].done_edge);
+        end
+      end
+
+      // read enable: a waiting read completes, nothing new is taken
+      void'(push_command(5'd12, 5'd1));
+      wait_cycles(4);
+      tag = push_read(5'd12, 4'd0);
+      wait_cycles(8);
+      set_ctrl(32'h0000_0005);
+      push_beat(5'd12, 16'hFFFF, random_data());
+      wait_read(tag);
+      void'(push_read(5'd1, 4'd1));
+      wait_cycles(60);
+      set_ctrl(32'h0000_0007);
+      wait_idle();
+
+      // read priority: default mode issues at once, write-first holds a read
+      for (int mode = 0; mode < 2; mode++) begin
+        if (mode == 1) begin
+          axi_write_checked(ADDR_READ_PRIO, 32'h0000_1001);
+          wait_cycles(ENABLE_SETTLE_CYCLES);
+        end
+        void'(push_compress(5'd13, 16, 100));
+        wait_beats_drained();
+        tag = push_read(5'd1, 4'd2);
+        wait_read(tag);
+        latency = read_edge_of_tag[tag] - read_accept_edge_of_tag[tag];
+        $display("counters: read during a dense compress, write-first %0d: %0d cycles", mode, latency);
+        if (mode == 0 && latency > READ_LATENCY_LIMIT) begin
+          model.fail($sformatf("read in default priority took %0d cycles while writes were pending", latency));
+        end
+        if (mode == 1 && (latency <= READ_LATENCY_LIMIT || latency > 16 + READ_LATENCY_LIMIT + 4)) begin
+          model.fail($sformatf("read in write-first mode with limit 16 took %0d cycles, expected a hold of at most the limit", latency));
+        end
+        wait_idle();
+      end
+      axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET);
+
+      // replays: reads hold every bank while two dense compresses arrive
+      read_replays(replays);
+      start = edge_count + 2;
+      void'(push_command(5'd14, 5'd16, start));
+      void'(push_command(5'd15, 5'd16, start));
+      for (int i = 0; i < 90; i++) begin
+        void'(push_read(5'd1, 4'($urandom_range(15)), 1'b0, start + 4 + i));
+      end
+      for (int b = 0; b < 32; b++) begin
+        push_beat(b < 16 ? 5'd14 : 5'd15, 16'hFFFF, random_data(), start + 8);
+      end
+      wait_idle();
+      read_replays(replays_after);
+      $display("counters: REPLAYS %0d before, %0d after reads held the banks", replays, replays_after);
+      if (replays_after == replays) begin
+        model.fail("REPLAYS did not count while reads held every bank");
+      end
+      axi_check_all();
+    endtask
+
+    // a read taken no later than the write it meets returns the old value
+    task automatic check_read_beside_write(logic [31:0] value, int delay);
+      axi_item_t item;
+      int write_id;
+      int read_id;
+      longint start;
+      logic [31:0] old_value;
+      longint write_edge;
+      old_value = model.read_prio;
+      item.address = ADDR_READ_PRIO;
+      item.data = value;
+      item.strobe = 4'hF;
+      item.not_before = edge_count + 1;
+      item.id = next_axi_id++;
+      write_id = item.id;
+      aw_queue.push_back(item);
+      w_queue.push_back(item);
+      item.id = next_axi_id++;
+      item.not_before = edge_count + 1 + 2 * delay;
+      read_id = item.id;
+      ar_queue.push_back(item);
+      start = edge_count;
+      while (!b_resp_of.exists(write_id) || !r_resp_of.exists(read_id)) begin
+        next_cycle();
+        if (edge_count - start > 400) begin
+          fatal("hang: AXI4-Lite read beside a write has no response");
+        end
+      end
+      void'(model.axi_write(ADDR_READ_PRIO, value, 4'hF));
+      write_edge = aw_edge_of[write_id] > w_edge_of[write_id] ? aw_edge_of[write_id] : w_edge_of[write_id];
+      $display("counters: READ_PRIO write taken at edge %0d, read at edge %0d, read returned %08h",
+               write_edge, ar_edge_of[read_id], r_data_of[read_id]);
+      if (ar_edge_of[read_id] <= write_edge && (r_data_of[read_id] & READ_PRIO_FIELDS) !== old_value) begin
+        model.fail($sformatf("READ_PRIO read at edge %0d beside a write at edge %0d: expected the old %08h, seen %08h",
+                             ar_edge_of[read_id], write_edge, old_value, r_data_of[read_id]));
+      end
+      if ((r_data_of[read_id] & READ_PRIO_FIELDS) !== old_value && (r_data_of[read_id] & READ_PRIO_FIELDS) !== (value & READ_PRIO_FIELDS)) begin
+        model.fail($sformatf("READ_PRIO read beside a write returned %08h, neither old nor new", r_data_of[read_id]));
+      end
+    endtask
+
+    // R5 source reads fetch the compress source through the read port
+    task automatic test_source_reads();
+      int tags[16];
+      int ordinary;
+      logic [15:0] mask;
+      reset_all();
+      fill(3, 7);
+
+      // source v3, destination v4, an ordinary read of v4 waiting meanwhile
+      void'(push_command(5'd4, 5'd16));
+      wait_cycles(3);
+      ordinary = push_read(5'd4, 4'd0);
+      wait_cycles(3);
+      void'(push_command(5'd5, 5'd1));
+      for (int k = 0; k < 16; k++) begin
+        tags[k] = push_read(5'd3, 4'(k), 1'b1);
+      end
+      for (int k = 0; k < 16; k++) begin
+        wait_read(tags[k]);
+        push_beat(5'd4, random_mask(70), read_data_of_tag[tags[k]]);
+      end
+      push_beat(5'd5, 16'h0003, random_data());
+      wait_idle();
+
+      // in place: v6 is both source and destination
+      void'(push_command(5'd6, 5'd16));
+      wait_cycles(2);
+      ordinary = push_read(5'd6, 4'd15);
+      for (int k = 0; k < 16; k++) begin
+        tags[k] = push_read(5'd6, 4'(k), 1'b1);
+        wait_read(tags[k]);
+        mask = random_mask(50);
+        push_beat(5'd6, mask, read_data_of_tag[tags[k]]);
+        wait_beats_drained();
+      end
+      wait_idle();
+
+      // a source read after the last beat of a compress sees it
+      void'(push_compress(5'd7, 16, 100));
+      wait_beats_drained();
+      void'(push_read(5'd7, 4'd15, 1'b1));
+      void'(push_read(5'd7, 4'd3, 1'b1));
+      wait_idle();
+      read_back(4, 7);
+    endtask
+
+    // R5 R8 twelve one-element compresses to bank 0, a dense one, a waiting read
+    task automatic test_overlap();
+      int tags[13];
+      int read_tag;
+      longint first_beat;
+      reset_all();
+      fill(12, 13);
+      for (int pass = 0; pass < 2; pass++) begin
+        first_beat = edge_count + 2;
+        for (int i = 0; i < 12; i++) begin
+          tags[i] = push_command(5'(1 + i), 5'd1, first_beat);
+          push_beat(5'(1 + i), single_lane(), random_data(), first_beat);
+        end
+        tags[12] = push_command(5'd13, 5'd16, first_beat);
+        for (int b = 0; b < 16; b++) begin
+          push_beat(5'd13, 16'hFFFF, random_data(), first_beat);
+        end
+        wait_command_accepted(tags[11]);
+        read_tag = push_read(5'd12, 4'd0);
+        if (pass == 1) begin
+          void'(push_read(5'd13, 4'd7));
+        end
+        wait_idle();
+        for (int i = 1; i < 12; i++) begin
+          if (command_done_edge_of_tag[tags[i]] < first_beat + 2 * i + 3) begin
+            model.fail($sformatf("done of v%0d at edge %0d, before bank 0 could have written %0d elements",
+                                 1 + i, command_done_edge_of_tag[tags[i]], i + 1));
+          end
+        end
+        read_back(1, 13);
+      end
+
+      // R7 a done seen just before a clk-domain reset: its element must be in the SRAM
+      first_beat = edge_count + 2;
+      for (int i = 0; i < 12; i++) begin
+        tags[i] = push_command(5'(1 + i), 5'd1, first_beat);
+        push_beat(5'(1 + i), 16'h0001 << i, random_data(), first_beat);
+      end
+      while (!command_done_edge_of_tag.exists(tags[5])) begin
+        next_cycle();
+        if (edge_count - first_beat > HANG_CYCLES) begin
+          fatal("hang: no done for v6");
+        end
+      end
+      assert_resets(1'b1, 1'b0);
+      wait_cycles(6);
+      release_resets(1'b1, 1'b0);
+      wait_cycles(6);
+      settle();
+      read_back(1, 12);
+    endtask
+
+    // scripted cases from tests/cases
+    task automatic run_case(string path);
+      int file;
+      int steps;
+      string line;
+      string lines[$];
+      int loop_start[$];
+      int loop_left[$];
+      string op;
+      int a;
+      int b;
+      int c;
+      int index;
+      longint script_edge;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        model.fail($sformatf("cannot open case %s", path));
+        return;
+      end
+      while ($fgets(line, file) > 0) begin
+        lines.push_back(line);
+      end
+      $fclose(file);
+      $display("case %s", path);
+      reset_all();
+      script_edge = edge_count + 2;
+      index = 0;
+      steps = 0;
+      while (index < lines.size()) begin
+        line = lines[index];
+        index++;
+        op = "";
+        a = 0;
+        b = 0;
+        c = 0;
+        // the field count is not used, since Verilator returns -1 when a line
+        // has fewer fields than the format
+        void'($sscanf(line, "%s %h %h %h", op, a, b, c));
+        if (op.len() == 0 || op[0] == "#") begin
+          continue;
+        end
+        steps++;
+        if (script_edge < edge_count + 1) begin
+          script_edge = edge_count + 1;
+        end
+        case (op)
+          "repeat": begin
+            loop_start.push_back(index);
+            loop_left.push_back(a);
+          end
+          "end": begin
+            if (loop_left.size() == 0) begin
+              model.fail($sformatf("case %s: end without repeat", path));
+            end else if (loop_left[$] > 1) begin
+              loop_left[$] = loop_left[$] - 1;
+              index = loop_start[$];
+            end else begin
+              void'(loop_left.pop_back());
+              void'(loop_start.pop_back());
+            end
+          end
+          "fill": fill(a, b);
+          "wait": begin
+            script_edge += a;
+            while (edge_count + 1 < script_edge) begin
+              next_cycle();
+            end
+          end
+          "cmd": void'(push_command(5'(a), 5'(b), script_edge));
+          "beat": push_beat(5'(a), 16'(b), random_data(), script_edge);
+          "dense": begin
+            void'(push_command(5'(a), 5'(b), script_edge));
+            for (int i = 0; i < b; i++) begin
+              push_beat(5'(a), 16'hFFFF, random_data(), script_edge);
+            end
+          end
+          "read": void'(push_read(5'(a), 4'(b), 1'b0, script_edge));
+          "source": void'(push_read(5'(a), 4'(b), 1'b1, script_edge));
+          "done_ready": done_ready_mode = a;
+          "prio": axi_write_checked(ADDR_READ_PRIO, a);
+          "ctrl": set_ctrl(a);
+          "idle": wait_idle(8000);
+          "check": read_back(a, b > a ? b : a);
+          "counters": axi_check_all();
+          default: model.fail($sformatf("case %s: unknown step '%s'", path, op));
+        endcase
+      end
+      done_ready_mode = 1;
+      wait_idle(8000);
+      if (steps == 0) begin
+        model.fail($sformatf("case %s has no steps", path));
+      end
+    endtask
+
+    task automatic test_cases();
+      int list;
+      string line;
+      string name;
+      string only;
+      int count;
+      if (!$value$plusargs("case=%s", only)) begin
+        only = "";
+      end
+      list = $fopen("tests/cases/index.txt", "r");
+      if (list == 0) begin
+        model.fail("cannot open tests/cases/index.txt");
+        return;
+      end
+      count = 0;
+      while ($fgets(line, list) > 0) begin
+        name = "";
+        if ($sscanf(line, "%s", name) != 1 || name.len() == 0 || name[0] == "#") begin
+          continue;
+        end
+        if (only.len() != 0 && only != name) begin
+          continue;
+        end
+        run_case({"tests/cases/", name});
+        count++;
+      end
+      $fclose(list);
+      if (count == 0) begin
+        model.fail("no case was run");
+      end
+    endtask
+
+    task automatic run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "reset_clk": test_reset_clk();
+        "reset_axi": test_reset_axi();
+        "read_phases": test_read_phases();
+        "back_to_back": test_back_to_back();
+        "sparse": test_sparse();
+        "done_backpressure": test_done_backpressure();
+        "misuse": test_misuse();
+        "counters": test_counters();
+        "source_reads": test_source_reads();
+        "overlap": test_overlap();
+        "cases": test_cases();
+        default: model.fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
