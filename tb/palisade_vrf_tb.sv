@@ -671,7 +671,7 @@ module palisade_vrf_tb;
   // instead of copying every call into the main process
   class bench_steps;
 
-    // stimulus helpers
+    // stimulus tasks
     function automatic logic [511:0] random_data();
       logic [511:0] data;
       for (int s = 0; s < LANES; s++) begin
