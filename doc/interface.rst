@@ -189,7 +189,7 @@ Two compresses to one register are applied in command order, so the second overw
 Element writes never reorder within a register.
 
 Read latency without contention is 5 cycles from the accepting edge to the edge after which ``rd_data_valid`` is high.
-The latency of a write without contention, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 9 cycles when its command was accepted no later than its beat.
+The latency of a write without contention, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 8 cycles when its command was accepted no later than its beat.
 A dense 256-element compress on an idle unit (nothing outstanding when its command is accepted, no reads) gives ``done_valid`` within 48 cycles of its command, and a sustained stream of dense compresses gives one done every 32 cycles.
 
 Misuse

@@ -1,0 +1,320 @@
+module vrf_command_queue
+  import vrf_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             reset_n,
+  input  logic                             scan_en,
+  input  logic                             compress_enable,
+
+  input  logic                             cmd_valid,
+  output logic                             cmd_ready,
+  input  logic [REGISTER_BITS-1:0]         cmd_reg,
+  input  logic [4:0]                       cmd_beats,
+
+  output logic                             done_valid,
+  input  logic                             done_ready,
+  output logic [REGISTER_BITS-1:0]         done_reg,
+  output logic [8:0]                       done_count,
+
+  input  logic                             read_pending,
+
+  output logic                             pair_valid,
+  output logic                             pair_empty,
+  output logic                             pair_first,
+  output logic                             pair_last,
+  output logic [REGISTER_BITS-1:0]         pair_reg,
+  input  logic                             pair_take,
+  input  logic [1:0]                       held_beats,
+
+  input  logic [BANKS-1:0]                 bank_valid,
+  input  logic                             retire_valid,
+  input  logic [8:0]                       retire_count,
+  input  logic [BANKS-1:0]                 write_done,
+
+  output logic [COMMAND_QUEUE_DEPTH-1:0]   entry_valid,
+  output logic [REGISTER_BITS-1:0]         entry_reg [COMMAND_QUEUE_DEPTH],
+  output logic [COMMAND_QUEUE_DEPTH-1:0]   entry_written,
+  output logic [COMMAND_QUEUE_DEPTH-1:0]   entry_accepted,
+  output logic [2:0]                       beats_owed,
+  output logic                             outstanding,
+
+  output logic [2:0]                       commands,
+  output logic                             done_taken
+);
+
+  localparam int DEPTH = COMMAND_QUEUE_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = COMPLETION_COUNT_BITS;
+  localparam int OUTSTANDING_LIMIT = WRITE_QUEUE_DEPTH + 4;
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
+
+  logic [DEPTH-1:0]          paired;
+  logic [DEPTH-1:0]          retired;
+  logic [4:0]                beats [DEPTH];
+  logic [8:0]                element_count [DEPTH];
+  count_t [BANKS-1:0]        stored_grants [DEPTH];
+
+  pointer_t                  head;
+  pointer_t                  tail;
+  pointer_t                  pair_pointer;
+  pointer_t                  retire_pointer;
+  pointer_t                  write_pointer;
+  logic [POINTER_BITS:0]     occupancy;
+  logic [4:0]                taken;
+
+  count_t [BANKS-1:0]        grants;
+  count_t [BANKS-1:0]        writes;
+  count_t [BANKS-1:0]        grants_next;
+  count_t [BANKS-1:0]        write_target;
+  pointer_t                  next_write_pointer;
+
+  logic                      ready_q;
+  logic                      done_valid_q;
+  logic                      accept;
+  logic                      pop;
+  pointer_t                  head_next;
+  logic [POINTER_BITS:0]     occupancy_next;
+  logic [BANKS-1:0]          reached;
+  logic                      becomes_written;
+  logic [DEPTH-1:0]          written_next;
+  logic [DEPTH-1:0]          retire_load;
+  logic [DEPTH-1:0]          accepted_now;
+  logic                      pending_now;
+
+  // handshakes
+  assign cmd_ready = ready_q & reset_n;
+  assign done_valid = done_valid_q & reset_n;
+  assign accept = cmd_valid & cmd_ready;
+  assign pop = done_valid & done_ready;
+  assign done_taken = pop;
+
+  assign head_next = head + pointer_t'(pop);
+  assign occupancy_next = occupancy + (POINTER_BITS+1)'(accept) - (POINTER_BITS+1)'(pop);
+
+  // no compress is ordered while a read waits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= compress_enable & (occupancy_next != (POINTER_BITS+1)'(DEPTH)) & !read_pending;
+    end
+  end
+
+  // pairing of beats with the oldest command still taking them
+  assign pair_valid = entry_valid[pair_pointer] & !paired[pair_pointer];
+  assign pair_reg = entry_reg[pair_pointer];
+  assign pair_empty = beats[pair_pointer] == 5'd0;
+  assign pair_first = taken == 5'd0;
+  assign pair_last = pair_empty | (taken + 5'd1 == beats[pair_pointer]);
+
+  // per-bank completion counters
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    count_t gap;
+
+    assign grants_next[bank] = grants[bank] + count_t'(bank_valid[bank]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        grants[bank] <= '0;
+        writes[bank] <= '0;
+      end else begin
+        grants[bank] <= grants_next[bank];
+        writes[bank] <= writes[bank] + count_t'(write_done[bank]);
+      end
+    end
+
+    // the bank has caught up when its write count is not behind the stored grant count
+    assign gap = writes[bank] - write_target[bank];
+    assign reached[bank] = !gap[COUNT_BITS-1] | (write_done[bank] & (&gap));
+
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        assert (count_t'(grants[bank] - writes[bank]) <= count_t'(OUTSTANDING_LIMIT));
+      end
+    end
+  end
+
+  // grant counts of the oldest unwritten command, kept apart so that no mux sits ahead of the compare
+  assign next_write_pointer = write_pointer + pointer_t'(1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_target <= '0;
+    end else if (becomes_written) begin
+      if (retire_valid && retire_pointer == next_write_pointer) begin
+        write_target <= grants_next;
+      end else begin
+        write_target <= stored_grants[next_write_pointer];
+      end
+    end else if (retire_valid && retire_pointer == write_pointer) begin
+      write_target <= grants_next;
+    end
+  end
+
+  assign becomes_written = retired[write_pointer] & !entry_written[write_pointer] & (&reached);
+
+  always_comb begin
+    written_next = entry_written;
+    written_next[write_pointer] = entry_written[write_pointer] | becomes_written;
+    written_next[head] = written_next[head] & !pop;
+  end
+
+  // queue pointers and entry state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= '0;
+      tail <= '0;
+      pair_pointer <= '0;
+      retire_pointer <= '0;
+      write_pointer <= '0;
+      occupancy <= '0;
+      taken <= '0;
+      entry_valid <= '0;
+      paired <= '0;
+      retired <= '0;
+      entry_written <= '0;
+    end else begin
+      occupancy <= occupancy_next;
+      entry_written <= written_next;
+
+      if (accept) begin
+        tail <= tail + pointer_t'(1);
+        entry_valid[tail] <= 1'b1;
+      end
+
+      if (pair_take) begin
+        if (pair_last) begin
+          taken <= '0;
+          paired[pair_pointer] <= 1'b1;
+          pair_pointer <= pair_pointer + pointer_t'(1);
+        end else begin
+          taken <= taken + 5'd1;
+        end
+      end
+
+      if (retire_valid) begin
+        retired[retire_pointer] <= 1'b1;
+        retire_pointer <= retire_pointer + pointer_t'(1);
+      end
+
+      if (becomes_written) begin
+        write_pointer <= write_pointer + pointer_t'(1);
+      end
+
+      if (pop) begin
+        head <= head + pointer_t'(1);
+        entry_valid[head] <= 1'b0;
+        paired[head] <= 1'b0;
+        retired[head] <= 1'b0;
+      end
+    end
+  end
+
+  // entry fields
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic               entry_clk;
+    count_t [BANKS-1:0] grants_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        entry_reg[entry] <= '0;
+        beats[entry] <= '0;
+        element_count[entry] <= '0;
+      end else begin
+        if (accept && tail == pointer_t'(entry)) begin
+          entry_reg[entry] <= cmd_reg;
+          beats[entry] <= cmd_beats;
+        end
+        if (retire_load[entry]) begin
+          element_count[entry] <= retire_count;
+        end
+      end
+    end
+
+    // grant counts including this cycle's grants, held until the command is written
+    assign retire_load[entry] = retire_valid & (retire_pointer == pointer_t'(entry));
+
+    vrf_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (retire_load[entry]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      grants_q <= grants_next;
+    end
+
+    assign stored_grants[entry] = grants_q;
+  end
+
+  // done register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done_valid_q <= 1'b0;
+      done_reg <= '0;
+      done_count <= '0;
+    end else begin
+      done_valid_q <= written_next[head_next];
+      done_reg <= entry_reg[head_next];
+      done_count <= element_count[head_next];
+    end
+  end
+
+  // beats of each command already accepted at ingress, for source reads
+  always_comb begin
+    logic [2:0] needed;
+    logic [2:0] sum;
+    logic [4:0] remaining;
+    pointer_t   slot;
+
+    needed = 3'd0;
+    accepted_now = '0;
+    for (int position = 0; position < DEPTH; position++) begin
+      slot = pair_pointer + pointer_t'(position);
+      remaining = beats[slot];
+      if (position == 0) begin
+        remaining = beats[slot] - taken;
+      end
+      if (!entry_valid[slot] || paired[slot]) begin
+        remaining = '0;
+      end
+      sum = needed + ((remaining > 5'd2) ? 3'd3 : {1'b0, remaining[1:0]});
+      needed = (sum > 3'd3) ? 3'd3 : sum;
+      accepted_now[slot] = entry_valid[slot] & (paired[slot] | (needed <= {1'b0, held_beats}));
+    end
+    beats_owed = needed;
+  end
+
+  always_comb begin
+    pending_now = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pending_now = pending_now | (grants[bank] != writes[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_accepted <= '0;
+      outstanding <= 1'b0;
+    end else begin
+      entry_accepted <= accepted_now;
+      outstanding <= pending_now;
+    end
+  end
+
+  assign commands = occupancy;
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!accept || occupancy != (POINTER_BITS+1)'(DEPTH));
+      assert (!done_valid_q || (entry_valid[head] && entry_written[head]));
+      assert (!retire_valid || (entry_valid[retire_pointer] && paired[retire_pointer] && !retired[retire_pointer]));
+      assert (!becomes_written || entry_valid[write_pointer]);
+    end
+  end
+
+endmodule
