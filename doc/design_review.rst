@@ -3,123 +3,185 @@ Palisade-VRF design review
 
 The design plan of Palisade-VRF was reviewed before design work began, by working concrete cases through it: traffic in normal operation, limits, resets and mode changes, and the area, wiring, timing and power budgets.
 Rows R1 to R15 are the faults found then.
-Rows R16 to R20 come from a second review of the plan as amended, and their fixes added the source reads, the synchronised reset assertion and the per-bank completion tracking that the plan and the interface now specify.
+Rows R16 to R20 come from a second review of the plan as amended, and their fixes added the source reads, the synchronised reset assertion and the per-bank completion tracking.
+Rows R21 to R35 come from a third review of the amended plan, made independently and from the requirements and the plan alone.
 
 Every fix is in the current plan (Palisade-VRF design plan) or interface (Palisade-VRF interface).
-Tests are runs of the top bench ``tb/palisade_vrf_tb.sv`` with ``+test=NAME``, and the Murphi models are run by ``make model``.
-None of the tests or runs in the last column has been run yet, and the test names may still change.
+
+Tests and runs
+--------------
+
+The bench runs are those of ``make bench``, each a run of the top bench ``tb/palisade_vrf_tb.sv`` with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 32 17
+
+   * - Run
+     - Content
+   * - ``workload``
+     - a dense compress on an idle unit, a stream of dense compresses, and a steady mix of compresses and reads
+   * - ``latency``
+     - one-beat compresses and reads, each alone
+   * - ``reset_clk``, ``reset_axi``
+     - each reset alone in mid-traffic with every valid held high, and an access at the first edge allowed after release
+   * - ``read_phases``
+     - reads at every phase of an RMW, and a read followed by a compress to its register
+   * - ``back_to_back``
+     - back-to-back compresses to one register and to different registers, dense and sparse
+   * - ``sparse``
+     - sparse and empty masks, spaced one-element compresses, and uneven credits under a read stream
+   * - ``done_backpressure``
+     - ``done_ready`` held low while reads of written registers return
+   * - ``misuse+counters``
+     - the misuse cases of the interface, every AXI4-Lite register and counter, the enables and the read priority
+   * - ``source_reads+overlap``
+     - source reads, in-place compresses, and one-element compresses to bank 0 overlapping a dense compress
+   * - ``cases``
+     - the scripted cases in ``tests/cases/`` that ``tests/cases/index.txt`` lists
+
+``make bench-depth DEPTH=8`` and ``make bench-depth DEPTH=24`` run the same eleven runs with the queue depth changed in a copy of the RTL.
+``make model`` runs the Murphi models ``credit_protocol.m`` and ``rmw_sequencer.m``, and ``make sim-x`` runs the four-state simulation after reset.
+
+At commit 6024aa1 all eleven runs pass at a depth of 24 (``make bench`` and ``make bench-depth DEPTH=24``) and at a depth of 8 (``make bench-depth DEPTH=8``).
+Both Murphi models report no error, and ``make sim-x`` passes.
+Every run also checks the RTL's assertions, among them queue occupancy, credit range and the port schedule of every bank.
+
+In the status column, "passing" means that every test of the row is among these and passes.
+"Rule" marks a row whose fix is a rule for the datapath that no test at the ports can check.
+"Planned" marks a row whose run needs a placed or routed top, a clock tree or a power analysis, none of which exists yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 18 10
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Test or run (planned)
+     - Test or run
+     - Status
    * - R1
      - A credit came back only when an entry left the queue, but an element that finds the queue empty bypasses it.
        At depth 8, eight one-element compresses to bank 0, ten cycles apart, all bypass, the counter reaches 0, and the ninth beat is never granted, so ``in_ready`` stays low.
      - serious
-     - One credit for every element as its RMW starts, from the queue or the bypass (plan, Grant and credits).
-     - ``sparse``, with at least 2 x ``WRITE_QUEUE_DEPTH`` spaced one-element compresses per bank, and ``credit_protocol.m``
+     - One credit for every element at its RMW read edge, from the queue or the bypass (plan, vrf_bank_group and Grant and credits).
+     - ``sparse``, ``cases`` (``r1_bypass_credit.case``, ``bypass_credit.case``), at depths 8 and 24, and ``make model``
+     - passing
    * - R2
      - Ranks were fixed for the whole beat.
        At depth 8 a beat with 13 active lanes and ``base mod 16`` = 13 finds credit in banks 13 to 15 only.
        ``R`` = 3 grants ranks 0 to 2, the next cycle ``R`` = 10 grants ranks 3 to 9 and charges 10 credits, and ranks 10 to 12 are lost when the beat retires.
      - serious
      - The lanes not granted subtract ``R`` from their rank, granted lanes clear their valid bit, and the base advances by ``R`` (plan, Grant and credits).
-     - ``sparse``, with sparse masks and uneven credits at depth 8, and ``credit_protocol.m``
+     - ``sparse``, ``cases`` (``r2_partial_grant.case``), at depths 8 and 24, and ``make model``
+     - passing
    * - R3
      - A bank took row and half from its own element counter and a register number sent once per compress.
        A dense compress to v1 followed at once by one to v2 finds each bank still holding 9 elements of v1 when v2's first beat is granted, and 144 elements land in v2.
      - serious
      - The compress partition's bank output register carries each element's row and half, so every queue entry has its own address (plan, vrf_compress).
-     - ``back_to_back``, into different registers and into one register
+     - ``back_to_back``, ``cases`` (``r3_register_boundary.case``)
+     - passing
    * - R4
      - Each bank arbitrated its own port between reads and RMWs.
        A one-element compress to bank 0 holds the port at the edge where banks 1 to 15 serve a read, bank 0 answers a cycle later, and slot 0 of the response is stale.
      - serious
-     - A read takes all sixteen ports at one fixed edge, an RMW keeps its merged row in a register and writes at the next free edge, and the read priority acts only where the top issues reads (plan, vrf_bank_group and Ordering).
-     - ``read_phases``, with reads at every phase of an RMW, and ``rmw_sequencer.m``
+     - A read takes all sixteen ports at one fixed edge, an RMW write waits for the first edge without a read, and the read priority acts only where the top issues reads (plan, vrf_bank_group and Ordering).
+     - ``read_phases``, and ``make model`` (``rmw_sequencer.m``)
+     - passing
    * - R5
      - A read waited only for the compress outstanding when it arrived.
        Compress C1 to v5 is accepted, a read of v5 waits, and compress C2 to v5 is accepted.
        When C1 completes, the read returns ten slots written by C2 and six by C1.
      - serious
-     - A read sees every compress ordered before it and none after, and ``cmd_ready`` is low while any read waits (interface, Ordering).
-     - ``overlap``, a read and then a compress to one register, with the origin of every slot checked
+     - A read sees every compress ordered before it and none after, and ``cmd_ready`` stays low until every accepted read has issued (interface, Ordering).
+     - ``read_phases``, ``source_reads+overlap``, ``cases`` (``r5_read_then_compress.case``), with the origin of every slot checked
+     - passing
    * - R6
      - The top's skid buffer fed a compress input register that had no room for a beat during a replay.
        At depth 8 the counters reach 0 at edge 16, the compress input and rank registers hold, but the top still sees ready and loads beat 15 over beat 14.
      - serious
-     - A two-entry buffer with a registered ready at every boundary that a replay can stall (plan, Partition interfaces).
-     - ``workload`` and ``back_to_back``, every element checked, at depth 8 and at the chosen depth
+     - A two-entry buffer with a registered ready at every boundary that a replay can stall (plan, Partition interfaces and vrf_compress).
+     - ``workload`` and ``back_to_back``, every element checked, at depths 8 and 24
+     - passing
    * - R7
      - The ready outputs were registers that took the synchronous reset only at the next edge.
        ``rst_n`` falls 0.3 ns after an edge with ``in_valid`` and ``in_ready`` high, the next edge counts the beat as accepted outside while the skid buffer is cleared, and the AXI4-Lite readies behave alike after ``aresetn``.
      - serious
      - Every ready and valid output is the AND of its register and its domain's synchroniser output (plan, Resets).
-     - ``reset_clk`` and ``reset_axi``, each reset alone in mid-traffic with valid held high, and an access in the first cycle after release
+     - ``reset_clk``, ``reset_axi``, and the reset in ``source_reads+overlap``
+     - passing
    * - R8
      - A read of a register waited for the done of the compress to it.
        Compresses A to v1 and B to v2 are accepted with ``done_ready`` low until cycle 100, and a read of v2 accepted at cycle 20 returns at about cycle 105, although B was written by cycle 8.
      - serious
      - The read hazard clears when the compress's last element is written, and the done order serves reporting only (plan, Ordering).
-     - ``done_backpressure``, reads of a written register returning within the read latency while ``done_ready`` is low
+     - ``done_backpressure``, ``cases`` (``r8_held_done_read.case``)
+     - passing
    * - R9
      - The status counters counted on ``aclk``.
        Sixteen beats accepted on consecutive ``clk`` edges are seen at eight ``aclk`` edges, and ``BEATS`` reads 8.
      - serious
      - The counters count in the ``clk`` domain and are read over the timed crossing, and a ``clk`` reset clears them (interface, AXI4-Lite).
-     - ``counters``, every counter after a dense compress and after back-to-back dones
+     - ``misuse+counters``
+     - passing
    * - R10
      - A 220 um compress partition centred in a 350 um die left top regions of 65 x 35 um at each end, against top channels of at most 12 um.
      - serious
      - The compress partition spans the die less two edge channels (about 330 x 15 um), and the top's logic stands in channels (plan, Floorplan).
      - floorplan check of channel widths on the placed top
+     - planned
    * - R11
      - Rotation by base sends up to 16 lanes of 33 bits across the centre line, 528 wires and about 570 with the selects, through a 15 um band that holds about 630 usable horizontal tracks before its local wiring.
      - serious
      - The crossing is split.
        Slots 8 to 15 reach the west banks inside the partition, and slots 0 to 7 reach the east banks through ``east_data``, fed by a top bus along the south channel (plan, Floorplan).
      - global routes of ``vrf_compress`` and the top in ``runs/``, with the overflow at the centre line
+     - planned
    * - R12
      - The depth was a parameter of the bank partition, and the compress partition's counters were set apart from it.
        A bank group built with 12 entries against 16 credits accepts more elements than its queue holds, and the queue overflows.
      - minor
      - One constant ``WRITE_QUEUE_DEPTH`` in ``vrf_pkg``, imported by both partitions and never overridden (plan, Levels).
-     - queue occupancy assertions in every bench run, with bench builds at depths 8 and 24 besides the chosen one
+     - queue occupancy and credit range assertions in every run, at depths 8 and 24
+     - passing
    * - R13
      - The grant loop (credit registers, rotation, run length, broadcast of ``R``, rank comparison and update) takes about 1.38 ns in RVT at the SS corner, against about 1.21 ns available.
      - minor
      - LVT and SLVT cells on the loop, within the 25% SLVT limit (plan, Levels).
      - placed timing of ``vrf_compress`` at the SS corner, in ``runs/``
+     - partly: the loop closes at placement in LVT and RVT (runs r04 and r05), not yet checked after clock tree and routing
    * - R14
      - Choosing the depth to reach a cell count can add queue entries that no figure needs, and hold and scan buffers add some 12,700 cells after synthesis.
      - minor
      - No change of rule, because the depth is the design's sizing parameter within its accepted range.
        The placed count with scan is the one matched, and a remaining miss corrects the planned size instead of padding (plan, Levels).
      - cell counts at synthesis and after placement, in ``runs/``
+     - partly: the partitions' counts at depth 16 are in runs r02 to r05, and none at depth 24 yet
    * - R15
      - The bands added up to 176 um on a 175 um die, so the revision B edge fell 0.5 um inside the bank groups.
      - minor
      - Bands of 12 + 15 + 6 + 130 + 12 = 175 um, with 1.5 um to spare above the bank groups in revision B (plan, Floorplan and Revision B).
      - floorplan check of pin sides and of the revision B strip
+     - planned
    * - R16
      - Write completions were counted in command order over all banks.
        Twelve one-element compresses to v1 to v12, all landing in bank 0, are followed by a dense compress to v13.
        The writes of v13 in banks 1 to 15 are counted against the one-element compresses still queued in bank 0, which are reported done, and whose reads are released, before their elements are written.
      - serious
      - Completion is tracked for each bank, against grant counts stored with each command at its retire (plan, Top, Completion).
-     - ``overlap``
+     - ``source_reads+overlap``, ``cases`` (``completion_global_count.case``), and ``make model``
+     - passing
    * - R17
      - The reset synchroniser's output was asserted asynchronously.
        It then falls at any point in the cycle, reaches the registers that use it synchronously inside their setup and hold window, and drops the ready pins inside the 440 ps that the datapath takes of the cycle, where no budget covers it.
      - serious
      - Assertion is synchronised as well as release, by two flops without asynchronous clear, so the output changes only at a clock edge and is timed (plan, Resets).
      - ``reset_clk``, ``reset_axi``, and the crossings check of ``signoff``
+     - partly: the bench runs pass, and the crossings check needs a routed database
    * - R18
      - The datapath fetches a compress's source through the read port.
        A read of the compress's destination that waits in the only request register blocks those source reads, so the compress never gets its beats and the read never issues.
@@ -127,15 +189,122 @@ None of the tests or runs in the last column has been run yet, and the test name
      - serious
      - Source reads (``rd_source``, ``rd_data_source``) wait only for compresses whose beats have all been accepted, and a parking register lets them pass a waiting ordinary read (interface, Read port and Ordering).
        This adds two ports to the architecture plan's port list.
-     - ``source_reads``
+     - ``source_reads+overlap``
+     - passing
    * - R19
      - The top's drop analysis loaded its grid with the top's own cells only, although its M7 straps feed every partition (the sixteen SRAMs alone are counted at 80 mW), so the top's drop could pass at a fraction of its real value.
      - serious
      - The top's drop analysis loads each partition with its own signed-off power, SRAMs included (plan, Power grid).
-     - drop check of the top's sign-off run, not built yet
+     - drop check of the top's sign-off run
+     - planned
    * - R20
      - The skew between the ``clk`` and ``aclk`` pins was neither limited nor in the timing.
        With ``aclk`` 30 ps after ``clk`` at the pins, a ``clk`` to ``aclk`` path with 20 ps of hold slack, timed with 10 ps of uncertainty, fails hold on the chip.
      - serious
      - A pin-to-pin skew limit (Palisade-VRF integration notes, Clocking), added to the setup and hold uncertainty between the two clocks in both directions (plan, Clocks and modes).
      - timing sign-off in func and shift
+     - planned
+   * - R21
+     - ``cmd_ready`` is a register and was still high in the cycle after the edge that accepted a read.
+       A read of v4 is accepted at edge 0 and a command for v4 at edge 1, so the compress is ordered after the read, but the read, not yet issued, sees the unwritten command and waits for it.
+       A read held in write-first mode widens the window.
+     - serious
+     - ``cmd_ready`` falls at every edge that accepts a read and stays low until every accepted read has issued (interface, Ordering).
+     - ``read_phases``, with a command to the read's register offered 0 to 4 edges after the read, and ``cases`` (``same_edge_read_and_command.case``)
+     - passing
+   * - R22
+     - Compress C1 to v2 is accepted and still needs its beats.
+       An ordinary read of v2 waits in the parking register and a second ordinary read that must wait holds the request register, so ``rd_ready`` stays low.
+       The source reads that C1 needs cannot be accepted, so C1 never gets its beats and neither read issues.
+     - serious
+     - While an accepted compress still has beats to come, at most one ordinary read may be outstanding (interface, Ordering, and integration notes, Datapath rules).
+       No hardware is added.
+     - rule, not testable at the ports, and every bench run keeps it
+     - rule
+   * - R23
+     - The last beat of compress C5 to v3 has been accepted, but its command is held because the command queue is full.
+       A source read of v3 for the next compress is accepted, finds no command for v3 in the queue, issues at once and misses C5's writes.
+     - serious
+     - The datapath presents the source reads of a compress only after both the command and the last beat of the previous compress have been accepted (interface, Ordering).
+     - rule, not testable at the ports, and ``source_reads+overlap`` presents its source reads that way
+     - rule
+   * - R24
+     - Completion tested each bank's write count for equality with the stored grant count.
+       A compress of 17 elements to v3 is followed by one element to v1 and two to v2.
+       While v3 waits for its second element in bank 0, bank 1 writes the element of v2 as well, its count passes the count stored for v3, and v3 is never written.
+     - serious
+     - A bank has caught up when its write count minus the stored grant count, taken modulo 256, is below 128 (plan, Top, Completion).
+     - ``cases`` (``completion_global_count.case``), ``back_to_back``, ``source_reads+overlap``
+     - passing
+   * - R25
+     - The plan could be read as writing an RMW from a merged-row register at the second edge after its read, which gives each element three port edges.
+       A dense compress's sixteenth RMW in a bank then reads at edge 51 and writes at edge 53, and the done comes at about edge 55, past the limit of 48.
+     - serious
+     - The write takes the edge after the read through the merge multiplexer whenever no read takes that edge, and only the kept half of the row is registered for the case in which a read does (plan, vrf_bank_group).
+     - ``workload`` (38 cycles), ``latency`` (8 cycles), ``read_phases``, and ``make model``
+     - passing
+   * - R26
+     - With compress enable at 0, ``in_ready`` fell while an accepted command still waited for its beats, so that compress never completed.
+       With read enable at 0, ``rd_ready`` stayed low, so the source reads that such a compress needs could not be accepted either.
+     - serious
+     - Compress enable at 0 lowers ``cmd_ready`` only, and ``in_ready`` still takes the beats that accepted commands need.
+       With read enable at 0, ``rd_ready`` stays high while an accepted ordinary read waits (interface, AXI4-Lite).
+     - ``misuse+counters``
+     - passing
+   * - R27
+     - The reset text placed the first transfer after release one edge early and gave no reset value for the ready registers, so a bench written from it expected a transfer that the block cannot take.
+     - minor
+     - The ready registers reset to 0 and rise at the first edge after the synchroniser releases, so the first transfer completes at the second edge after release (interface, Clocks and resets, and plan, Resets).
+     - ``reset_clk``, ``reset_axi``
+     - passing
+   * - R28
+     - The plan did not say where the empty beat of a zero-beat command goes.
+       Sent behind beats held in the skid buffer, which belong to later commands, it lets a later command's beat be paired first, and the dones of the two commands swap their element counts.
+     - minor
+     - The pairing stage sends the empty beat as soon as its command is the oldest with beats to pair, ahead of any held beat (plan, Top).
+     - ``misuse+counters``, and ``make model``
+     - passing
+   * - R29
+     - ``dense_compress_cycles`` had no defined start state.
+       Measured behind an earlier dense compress, the same compress finishes 55 cycles after its first beat, and a bench could report either figure.
+     - minor
+     - The figure is measured on an idle unit, and a stream of dense compresses is given as a second figure, one done every 32 cycles (interface, Ordering, and plan, Sign-off).
+     - ``workload`` (38 and 32 cycles)
+     - passing
+   * - R30
+     - The top's register estimate of 2,800 flops left out the skid buffer output register at edge 1 (537 flops), and so understated the top's area in the south channel.
+     - minor
+     - The top's registers are recounted stage by stage, about 3,500 flops, and the channel areas follow (plan, Levels and Floorplan).
+     - the top's cell counts at synthesis and after placement, in ``runs/``
+     - planned
+   * - R31
+     - Spread along the north edge, the AXI4-Lite pins stand over the bank groups, where the top has only vertical M7.
+       Once revision B removes the north reserve, no horizontal layer is left to reach them.
+     - minor
+     - The pins stand within the x-span of the channel between bank groups 1 and 2 on M5 and M7, and revision B moves them only in y (plan, Floorplan and Revision B).
+     - floorplan check of pin sides on the placed top, and the pin comparison of the two revisions
+     - planned
+   * - R32
+     - A register with a reset value behind a clock gate whose enable stays low during reset keeps its old value through the reset.
+     - minor
+     - Such a register has the reset in its gate's enable (plan, Resets).
+     - ``make sim-x``, ``reset_clk``
+     - passing
+   * - R33
+     - Nothing tied the partitions' clock insertion delays together, so the two ends of a partition boundary could see different clock arrivals, which the 310 ps budget on either side does not allow for.
+     - minor
+     - Both partitions are built to one insertion delay target, set at clock tree synthesis (plan, Clocks and modes).
+     - flat timing across the hierarchy after clock tree synthesis
+     - planned
+   * - R34
+     - The plan did not say what holds a read between the accepting edge and its issue, so the read latency could be taken as 4 or 5 cycles, and a bench could not check it.
+     - minor
+     - The request register takes the read at edge 0 and the issue register at edge 1, and the read latency is 5 cycles (interface, Ordering, and plan, Pipeline).
+     - ``latency`` (5 cycles)
+     - passing
+   * - R35
+     - A read and a write of one AXI4-Lite register at the same ``aclk`` edge had no defined outcome.
+     - minor
+     - The read returns the value from before the write (interface, AXI4-Lite).
+     - ``misuse+counters``
+     - passing

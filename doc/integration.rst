@@ -63,16 +63,18 @@ Up to four commands can be outstanding until their dones are taken, and dones co
 
 Reads.
 Read responses have no backpressure, so the datapath must take ``rd_data`` in the cycle in which ``rd_data_valid`` is high.
-An ordinary read of a register that an unfinished compress writes is answered only after that compress has been written, and ``cmd_ready`` is low while any read waits.
+An ordinary read of a register that an unfinished compress writes is answered only after that compress has been written.
 The datapath must therefore deliver a compress's beats without waiting for the response to such a read.
+``cmd_ready`` falls at every edge that accepts a read and stays low until every accepted read has issued, so a steady stream of reads keeps commands out.
 
 Source reads.
 A read that fetches the source register of a compress is marked with ``rd_source``, and its response with ``rd_data_source``.
 A source read waits only for compresses whose beats have all been accepted, so a compress can fetch its own source, and an in-place compress its own destination.
-The datapath must present the source reads of a compress only after the last beat of the previous compress has been accepted.
-A source read presented earlier can miss the previous compress's writes to its register.
+The datapath must present the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
+A source read presented earlier can miss the previous compress's writes to its register, even when that compress's beats are all in and only its command is still held.
 A source read can pass one waiting ordinary read.
-A second ordinary read that must wait blocks the read port until one of the two issues, so the datapath must not leave two ordinary reads waiting while a compress still needs source reads.
+While an accepted compress still has beats to come, the datapath must keep at most one ordinary read outstanding (accepted and not yet answered).
+A second ordinary read that must wait holds the read port and keeps out the source reads that the compress needs, and neither then completes.
 
 Pins
 ----
@@ -96,6 +98,7 @@ Slot 0 is at the west end and slot 15 at the east end, each slot taking about 21
 The bits of slot ``s`` stand together: ``in_data[32s+31:32s]``, ``in_mask[s]`` and ``rd_data[32s+31:32s]``.
 The control pins of both ports (``in_valid``, ``in_ready``, ``in_reg``, ``rd_valid``, ``rd_ready``, ``rd_reg``, ``rd_beat``, ``rd_source``, ``rd_data_valid``, ``rd_data_source``) stand between slots 7 and 8.
 Every west and east pin lies below 90% of the die height.
+The AXI4-Lite pins stand on M5 and M7 within the x-span of the channel between bank groups 1 and 2, near the middle of the north edge.
 The pin layers and exact positions are those of the delivered LEF.
 
 Power
@@ -138,5 +141,5 @@ Revision B
 Revision B gives up a strip of 6% of the die's height along the north edge for the load-store unit, whose change awaits that unit's floorplan approval.
 The die is about 350 x 175 um in the base revision and about 350 x 164.5 um in revision B.
 Every south, east and west pin stays on its track, which the pin comparison shows.
-The AXI4-Lite pins may move along the new north edge, so the chip's AXI4-Lite wiring must follow them.
+The AXI4-Lite pins move only in y, to the new north edge, and keep their x positions and layers, so the chip's AXI4-Lite wiring changes only in its length in y.
 Both revisions meet the same targets.

@@ -302,7 +302,7 @@ Address bits ``[1:0]`` are ignored, and ``s_axi_wstrb`` selects the bytes writte
      - beats whose ``in_reg`` differed from their command's register
 
 With compress enable at 0, ``cmd_ready`` is low, and ``in_ready`` takes only the beats that accepted commands still need, so work already accepted completes.
-With read enable at 0, ``rd_ready`` is low while no accepted ordinary read is waiting, so that the source reads of a compress that such a read waits for can still be accepted.
+With read enable at 0, ``rd_ready`` is low unless an accepted ordinary read waits in the parking register, so that the source reads of a compress that such a read waits for can still be accepted.
 With count enable at 0, the event counters hold.
 The counters are 32 bits wide, count in the ``clk`` domain and wrap.
 A read of a counter returns a value that was current within two ``clk`` cycles of the read address being accepted.

@@ -31,14 +31,17 @@ Cycle 0 is the edge that accepts a beat or a read request.
    * - Edge
      - Write path
      - Read path
-   * - 1
-     - skid buffer output register (top)
+   * - 0
+     - skid buffer entry (top)
      - request register (top)
+   * - 1
+     - skid buffer output register (top), the beat paired with its command
+     - issue register (top), ``rd_issue``
    * - 2
-     - compress input register
+     - compress input buffer
      - bank group input register
    * - 3
-     - rank register
+     - rank register, each lane's bank fixed
      - SRAM read edge
    * - 4
      - bank output register (grant and crossbar)
@@ -50,59 +53,63 @@ Cycle 0 is the edge that accepts a beat or a read request.
      - SRAM read edge of the RMW (queue bypassed when empty)
      -
    * - 7
-     - SRAM write edge
+     - SRAM write edge, ``write_done`` register (bank group)
      -
    * - 8
-     - write-done register (bank group)
-     -
-   * - 9
      - done register (top), ``done_valid``
      -
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The pipeline gives the following budgets against the specification's limits.
+The pipeline gives the following figures against the specification's limits.
+The measured figures are those of ``make bench`` at commit 6024aa1, with ``WRITE_QUEUE_DEPTH`` at 24.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Budget
+     - From the pipeline
+     - Measured
      - Limit
-     - Spare
    * - write latency, from the edge that accepts the beat of a one-beat compress to ``done_valid``
-     - 9 cycles
+     - 8 cycles
+     - 8 cycles
      - 10 cycles
-     - 1 cycle
    * - read latency, from the edge that accepts a read to ``rd_data_valid``
      - 5 cycles
+     - 5 cycles
      - 6 cycles
-     - 1 cycle
-   * - dense 256-element compress, from command acceptance to ``done_valid``
-     - about 41 cycles
+   * - dense 256-element compress on an idle unit, from command acceptance to ``done_valid``
+     - 38 cycles
+     - 38 cycles
      - 48 cycles
-     - about 7 cycles
+   * - stream of dense compresses, cycles from one done to the next
+     - 32 cycles
+     - 32 cycles
+     - no limit
    * - credit round trip (see `Grant and credits`_)
      - 4 cycles
+     - not measured
      - below 8 cycles
-     - 3 cycles
 
-An element is written at edge 7 and its done is seen at edge 9, and read data is valid after edge 5.
-Each path therefore keeps one cycle for a stage that placement may call for.
+The write path keeps two cycles and the read path one for stages that placement may call for.
 
 A dense compress sends one element of every beat to each bank, 16 elements a bank in all, and each element holds the bank port for two edges.
-The first element's done comes at edge 9, and the sixteen RMWs of a bank take 32 port edges, so the done follows the command by about 9 + 32 = 41 cycles when the command is accepted no later than the first beat.
-The sum counts the first RMW twice and is an upper estimate.
+When the command is accepted no later than the first beat, a bank reads its first row at edge 6 and starts each later RMW at the edge after the previous write.
+The sixteenth RMW therefore reads at edge 36 and writes at edge 37, and ``done_valid`` follows at edge 38.
+In a stream of dense compresses every bank port stays busy, so a done follows every 32 cycles.
 Beats arrive faster than the banks take elements, so the queues fill, and at small depths the grant holds the ingress back.
 The bank port still sets the time as long as no bank waits for an element, which the credit round trip ensures down to a depth of 8.
-The figure therefore holds across the accepted range of ``WRITE_QUEUE_DEPTH``.
+The bench measures 38 cycles at a depth of 8 as well (``make bench-depth DEPTH=8``), so the figure holds across the accepted range of ``WRITE_QUEUE_DEPTH``.
 
 Partition interfaces
 --------------------
 
-Every partition input is registered inside the partition with no logic between the port and its register, and every output comes from a register, ready outputs of a two-entry buffer aside.
-The reset port ``rst_n`` of a partition is the top's synchronised ``clk`` reset, active low and synchronous, and is registered once inside the partition before it fans out.
+Every partition input is registered inside the partition with no logic between the port and its register, and every output comes straight from a register.
+The exception is the valid inputs of the bank group (``wr_valid`` and ``rd_issue``), whose registers take the synchronous reset, which puts one AND gate between the port and the register.
+The 310 ps that the port budget leaves inside the partition covers that gate.
+The reset port ``rst_n`` of a partition is the top's synchronised ``clk`` reset, active low and synchronous, and is registered once inside the partition before it fans out, so the partitions enter and leave reset one edge after the top.
 The partitions' scan ports carry three chains each and are stitched in the flow, the RTL tying ``scan_out`` low.
 ``WRITE_QUEUE_DEPTH`` and the other common sizes are constants of the package ``vrf_pkg``, which both partitions and the top import, and no instance overrides them.
 
@@ -146,8 +153,14 @@ vrf_compress
      - out
      - part of a beat was held back this cycle for want of credit
 
-The input buffer holds the beat at edge 2.
-At edge 3 the rank register takes each active lane's rank (the number of active lanes below it), the beat's element count, and the running base, which is 0 at a first beat.
+The input buffer holds up to two beats and takes one at edge 2.
+An entry is written at every edge at which it is the target, with ``beat_valid`` captured beside the data, so no port drives logic ahead of its register.
+``beat_ready`` is planned as if every offered beat were taken, so it falls for one cycle when one beat is held, the other entry is the target and nothing is offered.
+
+At edge 3 the rank register takes the oldest beat, its element count and its base.
+A beat's base is the element count of the earlier beats of its compress, 0 at a first beat, so it does not depend on when the previous beat finished its grants.
+Each active lane stores its bank, ``(base + rank) mod 16``, where its rank is the number of active lanes below it.
+The bank stays fixed while the beat is held, because a partial grant raises the base and lowers every waiting rank by the same amount.
 
 Grant.
 Let ``R`` be the number of consecutive banks, starting at bank ``base mod 16``, whose credit count is nonzero, capped at the number of lanes still waiting in the beat.
@@ -155,7 +168,9 @@ Lanes whose rank is below ``R`` are granted.
 Bank ``b`` takes the lane whose rank is ``(b - base) mod 16`` and is valid when that rank is below ``R``.
 Its element number is ``d = base + ((b - base) mod 16)``, taken modulo 256, so its row is ``{reg, d[7:5]}`` and its half ``d[4]``.
 On a partial grant every waiting lane subtracts ``R`` from its rank, granted lanes clear their valid bits and ``base`` advances by ``R``, so the held part starts again at rank 0 in the next cycle.
-Credits, base and lane state update in the same cycle.
+The grant module keeps the waiting elements as a thermometer of ranks, one bit per rank, which shifts down by ``R`` at each grant, and bank ``b`` takes the lane whose stored bank is ``b``.
+This is equivalent to subtracting ``R`` from every waiting rank.
+Credits, base and the thermometer update in the same cycle.
 Credit counters start at ``WRITE_QUEUE_DEPTH``, fall by one for each grant and rise by one for each credit return.
 
 Lanes 0 to 7 are kept twice, once from ``beat_data`` for banks 0 to 7 (west half) and once from ``east_data`` for banks 8 to 15 (east half), with identical rank and valid state.
@@ -183,19 +198,32 @@ Instance ``u_bank_group_k`` holds banks ``4k`` to ``4k+3``, and its local bank `
      - a read of row ``rd_row`` at the edge after the input register, in all four banks
    * - ``credit_return[3:0]``
      - out
-     - an element's RMW started (its read edge)
+     - set at the read edge of an element's RMW
    * - ``write_done[3:0]``
      - out
-     - an element's write edge has passed
+     - set at the write edge of an element's RMW
    * - ``rd_data[127:0]``
      - out
      - the selected half of each bank's row, at edge 4 of the read
 
-An element enters the bank's in-order write queue (``WRITE_QUEUE_DEPTH`` entries) or, when the queue is empty and the sequencer idle, goes straight to the sequencer.
-The sequencer reads the element's row at one edge and, unless a read takes the next edge, writes the merged row at that next edge, with the SRAM's read data passing through the merge multiplexer straight to its write data (218 ps of access time, a multiplexer and the setup fit a cycle).
-A read registered in the input register takes the port of every bank at the following edge.
-An RMW whose read edge has passed registers the merged row at the next edge and writes it at the first edge that no read takes.
-The next RMW starts only after the previous one has written, since overlapping them would read a row before its earlier write.
+Each bank has an input register, an in-order write queue of ``WRITE_QUEUE_DEPTH`` entries, and an RMW sequencer whose element register holds the element of the current RMW.
+A read registered in the group's input register takes the port of every bank at the following edge.
+
+The sequencer reads the element's row at one edge and writes the merged row at the next edge that no read takes.
+When no read takes the edge after the read edge, the SRAM's ``rd_out`` passes through the merge multiplexer straight to the write data (218 ps of access time, a multiplexer and the setup fit a cycle), which puts the write at edge 7 of the pipeline.
+``rd_out`` is valid only in the cycle after an access, because the SRAM drives it to an unknown value after an edge without access, so the merge never uses it at a later edge.
+The kept half of the row (32 bits) is therefore registered at the edge after every RMW read edge.
+When a read has taken that edge, the write takes place at the first edge without a read, with the kept half from that register and the element's half from the element register.
+Each read delays a pending write by one edge, and nothing else delays it.
+
+The next RMW reads at the edge after the previous write, since an earlier start would read a row before its earlier write, and the port is never idle while an element waits.
+At the write edge the element register is refilled from the head of the queue, or from the input register when the queue is empty.
+An element that reaches the input register while the sequencer holds no element goes to the element register and not to the queue (the bypass).
+It reads at once unless a read takes that edge, and otherwise at the first edge without a read.
+Any other element enters the queue.
+Every element returns its credit at its RMW read edge, whether it came from the queue or the bypass.
+
+The SRAM chip enable is the AND of the access and the bank group's registered reset, so no access takes place at an edge at which the bank group is in reset, and every write that takes place is reported on ``write_done``.
 
 Top
 ~~~
@@ -213,19 +241,23 @@ A filled command's last beat can still wait in the skid buffer, so filling is co
 Completion.
 For each bank the top counts grants (``bank_valid``) and writes (``write_done``) in 8-bit counters.
 At ``retire_valid`` the grant counts, including that cycle's grants, are stored with the oldest command that has not retired.
+An empty last beat retires too, so a zero-beat command is written only when every element granted before it has been written.
 The oldest unwritten command becomes written once it has retired and, for every bank, the write count minus its stored grant count, taken modulo 256, is below 128.
-An equality test would not serve, because a bank can write an element of the next compress in the same cycle as the last element of this one.
-The counts are compared modulo 256, which is safe because at most ``WRITE_QUEUE_DEPTH`` + 4 elements of a bank are outstanding at any time.
+An equality test would not serve, because a bank can go on to write elements of later compresses while the command still waits for another bank, and its count then passes the stored one.
+The counts are compared modulo 256.
+This is safe because a bank never has more than ``WRITE_QUEUE_DEPTH`` + 1 elements granted and not yet written, and the top asserts that its own difference, which also counts a write-done pulse on its way, stays within ``WRITE_QUEUE_DEPTH`` + 4 (28 at a depth of 24).
 Written commands therefore form a prefix of the queue.
-The done of a written command is offered in command order, and the command leaves the queue when its done is taken.
+The done register takes a command at the edge after the last ``write_done`` that it waits for, and dones are offered in command order.
+The command leaves the queue when its done is taken.
 
 Read issue.
-A request register takes each accepted read.
+A request register takes each accepted read at the accepting edge.
 An ordinary read that must wait moves to a parking register when that is free, and the request register can then take another read.
 A waiting ordinary read in the parking register is issued first.
 An ordinary read waits while any unwritten command in the queue has its register.
 A source read waits while any unwritten filled command has its register.
-An issued read sets ``rd_issue`` towards all four bank groups, and a three-stage delay line marks the edge at which the response register takes ``rd_data``.
+An issued read is loaded into the issue register, which drives ``rd_issue``, ``rd_row`` and ``rd_half`` to all four bank groups, at edge 1 for a read that does not wait.
+A three-stage delay line from the issue register marks the edge at which the response register takes ``rd_data``.
 
 Grant and credits
 -----------------
@@ -262,10 +294,10 @@ The rules for a cycle in which the rank register holds a beat are these.
    The lane of rank ``i`` goes to bank ``base + i`` as element ``base + i`` of the compress, with the row and half given under `vrf_compress`_.
 4. At the edge that ends the cycle, ``c[b]`` becomes ``c[b] - g[b] + r[b]``, ``base`` grows by ``R`` and ``n`` falls by ``R``.
    Every lane that was not granted subtracts ``R`` from its rank, and the granted lanes clear ``v``.
-5. When ``R = n`` the beat has been granted whole, and the rank register takes the next beat at the same edge, with ``base`` at 0 if that beat is a first beat.
+5. When ``R = n`` the beat has been granted whole, and the rank register takes the next beat at the same edge, with ``base`` at 0 if that beat is a first beat and otherwise the element count of the compress's earlier beats.
    When ``R < n``, ``replay`` is high for the cycle and the rest of the beat stays.
    A beat without active lanes has ``n = 0`` and leaves after one cycle without a replay.
-6. When the last beat of a compress is granted whole, ``retire_valid`` is high with that cycle's bank outputs, and ``retire_count`` is ``base + R``, the compress's number of elements.
+6. When the last beat of a compress is granted whole, an empty last beat included, ``retire_valid`` is high with that cycle's bank outputs, and ``retire_count`` is ``base + R``, the compress's number of elements.
 
 The granted lanes are always the ``R`` lowest ranks, so the rank of a waiting lane stays equal to the number of waiting lanes below it, and the held part of a beat starts again at rank 0.
 Elements are granted in increasing number, and each bank receives its elements in increasing number, compress after compress in command order.
@@ -303,9 +335,11 @@ When every credit of a bank is in use, the RMW that starts at edge ``m`` leaves 
 Within a round trip of less than 8 cycles the bank starts at most three of them (at edges ``m + 2``, ``m + 4`` and ``m + 6``).
 At a depth of 8 at least four are therefore still waiting when the new element arrives, and the bank does not wait for an element that the ingress holds.
 The rule is a round trip below 8 cycles, and the 4 cycles of the pipeline leave room for a stage on either path.
+Counted from grant to grant, a credit spent at the grant edge ``g`` is back in the counter for a grant at edge ``g + 5`` when its element bypasses the queue.
 
 The grant loop runs from the counters and ``base`` through ``L``, ``R`` and the lane comparison to the updates, and closes in one cycle.
-It must close at 1.25 ns as placed at the SS corner, which needs LVT and SLVT cells on it (see `Levels`_).
+It must close at 1.25 ns as placed at the SS corner.
+At placement it closes in LVT and RVT cells alone, with 63 ps to spare (run r04), and SLVT cells remain for it within the limit given in `Levels`_ if the clock tree and routing take that margin.
 The credit, replay and queue protocol and the RMW sequencer with competing reads have Murphi models (``model/murphi/credit_protocol.m`` and ``model/murphi/rmw_sequencer.m``), which ``make model`` runs.
 
 Ordering
@@ -328,17 +362,17 @@ Ordinary reads.
 A read takes the port of all sixteen banks at one edge, so its beat is read from a single state of the register.
 An ordinary read waits, in the request register or the parking register, while any unwritten command in the queue has its register.
 A command accepted at the same edge as the read counts as ordered before it.
-While any read waits ``cmd_ready`` is low, so no command can be ordered between a waiting read and its issue.
+``cmd_ready`` falls at every edge that accepts a read and stays low until every accepted read has issued, so no command can be ordered between a read and its issue.
 Ordinary reads issue in order of acceptance.
 There is one parking register, so a second ordinary read that must wait stays in the request register, and ``rd_ready`` is low until one of the two issues.
-Source reads cannot be accepted meanwhile, so the datapath must not leave two ordinary reads waiting while a compress still needs source reads (Palisade-VRF integration notes, Datapath rules).
+Source reads cannot be accepted meanwhile, so while an accepted compress still has beats to come, the datapath keeps at most one ordinary read outstanding (Palisade-VRF interface, Ordering).
 
 Source reads.
 A source read waits only for unwritten filled commands.
 It does not wait for the compress that is taking beats, so a compress can fetch its own source, and an in-place compress its own destination.
 A source read passes an ordinary read that waits in the parking register, source reads issue in order among themselves, and ``rd_data_source`` marks their responses.
-The datapath presents the source reads of a compress only after the last beat of the previous compress has been accepted.
-Every command whose result a source read needs is then filled, so the read waits for it.
+The datapath presents the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
+Every command whose result a source read needs is then in the queue and filled, so the read waits for it.
 
 Read priority.
 The ``READ_PRIO`` setting acts only where the top issues reads.
@@ -379,8 +413,8 @@ A register that has a reset value and sits behind a clock gate has the reset in 
 
 A reset of one domain leaves the other running, with the effects given in Palisade-VRF interface, Clocks and resets.
 The signals that cross from a domain in reset carry its reset values, which the other domain reads as ordinary values over the timed crossing.
-No SRAM access starts while the bank groups are in reset.
-An RMW whose write edge coincides with the edge that resets its bank group writes its whole merged row, so a row is never left half written.
+No SRAM access takes place at an edge at which a bank group is in reset (see `vrf_bank_group`_).
+A row is written whole at one edge, so a reset never leaves a row half written, and an element whose write had not taken place is lost.
 
 Clocks and modes
 ----------------
@@ -413,6 +447,10 @@ The limit on the skew between the two pins (Palisade-VRF integration notes, Cloc
 Within each clock the uncertainty is 40 ps for setup and 10 ps for hold, in both modes.
 Cells and nets carry derates of 5% early and late, and the SRAMs 10%, because they have only a typical view.
 Setup is closed at the SS corner (0.63 V, 100 °C), and hold at SS and FF.
+
+Both partitions are built to one clock insertion delay target, from their ``clk`` pin to their registers, and the top's clock tree balances its own registers at the partition boundaries to the same arrival.
+The port budgets of 310 ps on either side of a boundary assume that both ends see the same clock arrival.
+The target is set at clock tree synthesis of the partitions, and no clock tree has been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -483,9 +521,9 @@ The chains of a partition are stitched in the flow, between the partition's scan
      - the top's ``aclk`` flops
      - ``aclk``
 
-The top's ``clk`` flops are spread over chains 0 to 14 to balance their lengths.
-By the estimate in `Levels`_ a partition chain holds about 1,100 flops, the top adds about 180 to each of chains 0 to 14, and chain 15 holds about 100.
-The chain lengths have not yet been measured.
+At a depth of 16 the partitions' chains held 1,097 to 1,102 flops after placement (run r04), and a depth of 24 adds about 440 flops to each chain of a bank group.
+The top's ``clk`` flops (about 3,400) are spread over chains 0 to 14 to balance their lengths, and chain 15 holds about 100.
+The chain lengths at a depth of 24 have not yet been measured.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``vrf_clock_gate``, with the cell's ``SE`` pin driven by ``scan_en``, so every gated register shifts.
 The gates are instantiated in the RTL and not inferred.
@@ -500,38 +538,69 @@ Levels
      - Instances
      - Content
      - Cell estimate
+     - Synthesis at depth 16
      - Utilisation
    * - ``vrf_bank_group``
      - ``u_bank_group_0`` to ``u_bank_group_3`` (banks ``4k`` to ``4k + 3``)
      - four banks, their queues, RMW sequencers and read muxing, 4 SRAMs
      - 20,000
+     - 10,818 (runs r02 and r04)
      - 53%
    * - ``vrf_compress``
      - ``u_compress``
      - prefix, index, crossbar and grant
      - 19,000
+     - 16,089 (run r05)
      - 50%
    * - ``palisade_vrf``
      - top
      - ingress staging, read port, command and done, AXI4-Lite, resets
      - 12,000 of its own
+     - 12,363 of its own
      - channels of at most 12 um
 
 Utilisation is the area of standard cells and macros over the core area.
 The planned total is 4 x 20,000 + 19,000 + 12,000 = 111,000 placed cells, with scan.
-The placed cell counts have not yet been measured.
 
-``WRITE_QUEUE_DEPTH`` is planned at 16 and accepted from 8 to 24.
+``WRITE_QUEUE_DEPTH`` was planned at 16 and is accepted from 8 to 24.
 It is set once in ``vrf_pkg`` and never overridden at instantiation.
-Cells are counted at the first synthesis and again after placement with scan, and the depth is then set within its range to bring the placed total nearest 111,000.
-If the total is still off at either end of the range, the planned size is corrected, and no logic is added or removed to reach it.
+Synthesis at a depth of 16 gave 4 x 10,818 + 16,089 + 12,363 = 71,724 cells, about 72,000 against the planned 111,000.
+The depth is therefore set to 24, the end of its accepted range nearest the planned size.
+The 128 queue entries that a depth of 24 adds (5,248 flops over the four bank groups) cannot make up a difference of some 39,000 cells, so the planned size is corrected from the placed cell counts, with scan, once the runs at a depth of 24 are recorded.
+No logic is added or removed to reach a size.
 
 Cells are mapped to LVT and RVT.
 SLVT is used only where a path needs it, the grant loop above all, and makes up at most 25% of the cells at each level.
 
-The floorplan below uses a register estimate of each level, from the pipeline and the port lists at a depth of 16.
-A bank group holds about 3,300 flops, of which 2,624 are queue entries (4 banks x 16 entries x 41 bits).
-The compress partition holds about 3,300 (the two-entry input buffer, 24 lanes of the rank register, the bank output register and the counters), and the top about 2,800, of which about 100 are on ``aclk``.
+The floorplan below was derived from a register estimate of each level at a depth of 16, made from the pipeline and the port lists before synthesis.
+A bank group holds about 3,300 flops (3,293 after synthesis, run r02), of which 2,624 are queue entries (4 banks x 16 entries x 41 bits), and a depth of 24 adds 1,312 more.
+The compress partition holds about 3,300 (3,304 after synthesis, run r04): the two-entry input buffer, 24 lanes of the rank register, the bank output register and the counters.
+The top holds about 3,500, of which about 100 are on ``aclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top register
+     - Edge
+     - Flops
+   * - skid buffer, two entries
+     - 0
+     - 1,066
+   * - skid buffer output register
+     - 1
+     - 537
+   * - read port, with the response register
+     - 0, 1 and 5
+     - about 560
+   * - command queue, completion counters and stored grant counts
+     -
+     - about 1,020
+   * - event counters
+     -
+     - about 200
+   * - AXI4-Lite registers (``aclk``)
+     -
+     - about 100
 
 Floorplan
 ---------
@@ -547,7 +616,7 @@ The bands run from bottom to top as follows.
      - Content
    * - south channel
      - about 12 um
-     - top: ingress skid buffers and read response registers, each slot's above its pins, and the eastward crossbar bus
+     - top: ingress skid buffers and their output register, and read response registers, each slot's above its pins, and the eastward crossbar bus
    * - compress band
      - about 15 um
      - ``vrf_compress``, about 330 um wide, with edge channels of about 10 um, the east one holding the command queue and the done port
@@ -565,6 +634,10 @@ The heights add up to 12 + 15 + 6 + 130 + 12 = 175 um.
 Across the bank row, 4 x 80 um of bank groups and three 8 um channels leave 3 um at each edge (350 um in all), and the compress band's 330 um leaves 10 um at each edge.
 A slot's pins take 350 / 16, about 21.9 um, of the south edge, so four slots take 87.5 um, against 88 um for a bank group and a channel.
 Pin sides and the slot order are given in Palisade-VRF integration notes, Pins.
+
+AXI4-Lite pins.
+The 106 AXI4-Lite pins stand on the north edge within the x-span of the 8 um channel between bank groups 1 and 2, above the AXI4-Lite block, on the vertical layers M5 and M7 (about 160 and 125 tracks across the channel).
+Over the bank groups the top has only M7, which runs vertically, so a pin placed there could no longer be reached once revision B removes the north reserve.
 
 Crossbar.
 The compress partition takes slot ``s`` at its south edge above slot ``s`` and delivers bank ``b`` at its north edge below bank ``b``, with no sideways jog.
@@ -584,7 +657,7 @@ The queues sit between the SRAMs and the south edge.
 
 Top logic.
 The top's own cells sit in the channels.
-The skid buffers and response registers (about 1,600 flops, 580 um²) take about a seventh of the south channel's 4,200 um².
+The skid buffers, their output register and the response registers (about 2,100 flops, 770 um²) take under a fifth of the south channel's 4,200 um².
 The completion counters and the grant counts stored with each command (about 770 flops) stand in the middle channel, where ``bank_valid`` and ``write_done`` pass, because the 10 x 15 um east edge channel could not hold them beside the command queue.
 
 Sizes.
@@ -600,15 +673,15 @@ The partition sizes are derived from the cell estimates and utilisations with th
    * - cells, of which flops
      - 20,000, 3,300
      - 19,000, 3,300
-     - 12,000, 2,800
+     - 12,000, 3,500
    * - flop area
      - 1,203 um²
      - 1,203 um²
-     - 1,021 um²
+     - 1,278 um²
    * - other cell area
      - 1,336 um²
      - 1,256 um²
-     - 736 um²
+     - 680 um²
    * - SRAM area
      - 2,809 um²
      - none
@@ -616,7 +689,7 @@ The partition sizes are derived from the cell estimates and utilisations with th
    * - total
      - 5,348 um²
      - 2,459 um²
-     - 1,757 um²
+     - 1,958 um²
    * - core area at the utilisation
      - 10,090 um² at 53%
      - 4,918 um² at 50%
@@ -632,9 +705,10 @@ The partition sizes are derived from the cell estimates and utilisations with th
 
 The planned sizes lie within the estimate's error.
 With other cells at 0.06 to 0.10 um² the bank group would need 118 to 134 um of height at 53%, and the compress band 13.0 to 16.8 um at 50%.
-The widths are fixed by the slot pitch and the die, so the placed runs set the heights, and the bands keep the planned heights until then.
+The widths are fixed by the slot pitch and the die, so the placed runs set the heights.
+At a depth of 16 the placed bank group needed 113.4 um and the compress partition 17.0 um (run r04), and the bands keep their planned heights until the placed runs at a depth of 24 set them.
 The compress band must also keep enough tracks for the crossing, so it does not shrink below the height that its global route needs.
-The top's own cells take about 17% of the 10,500 um² of channels outside the north reserve.
+The top's own cells take about 19% of the 10,500 um² of channels outside the north reserve.
 The die is 61,250 um², of which the partitions take 46,550 um².
 
 Revision B
@@ -645,7 +719,7 @@ The north reserve absorbs the strip with 1.5 um to spare.
 For any bank row height ``h``, the reserve must be at least 6/94 of the 33 um + ``h`` below it, which is 10.4 um for ``h`` = 130 um.
 
 The bank groups, the compress partition, the AXI4-Lite block and every south, west and east pin stay where they are.
-Only the AXI4-Lite pins move, along the new north edge.
+Only the AXI4-Lite pins move, and only in y, to the new north edge, with their x positions and layers kept.
 Every west and east pin lies below 90% of the die height (157.5 um), so the cut never reaches them.
 The bank partition keeps its signed-off database.
 The compress partition may be reshaped at the same utilisation, and at the planned sizes it needs no reshaping.
@@ -695,7 +769,7 @@ The top bench prints three figures, which the top's configuration bounds.
      - Measured as
      - Limit
    * - ``bench_dense_compress_cycles``
-     - command acceptance to ``done_valid`` of a dense 256-element compress, with no reads
+     - command acceptance to ``done_valid`` of a dense 256-element compress on an idle unit (nothing outstanding when the command is accepted), with no reads
      - 48 cycles
    * - ``bench_write_latency_cycles``
      - worst case, from acceptance of a one-beat compress's beat to its ``done_valid``, without contention
@@ -705,4 +779,5 @@ The top bench prints three figures, which the top's configuration bounds.
      - 6 cycles
 
 The bench prints them as ``FIGURE dense_compress_cycles``, ``FIGURE write_latency_cycles`` and ``FIGURE read_latency_cycles``, and ``signoff`` adds the ``bench_`` prefix.
+It also prints ``FIGURE dense_stream_cycles_per_done``, the interval between dones in a stream of dense compresses, which has no limit.
 The project's own scripts cover the rest: a shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and a floorplan check of utilisation, keep-outs, pin sides, macro orientation, chains and routing layers.
