@@ -131,7 +131,9 @@ Rules fixed by the models
 -------------------------
 
 The models needed some rules that the plan leaves open.
-The RTL must follow them.
+The RTL follows them in timing and credit behaviour, and differs from the model in two mechanisms that give the same behaviour at the ports and at the SRAM.
+The bank sequencer registers only the kept 32-bit half of the row at every RMW read, since the element's half is already held, and uses it when a read has taken the write edge.
+An element that meets a read at the edge after its input register waits in the sequencer's element register rather than in the queue.
 
 * At the edge after an RMW read edge the merged row is formed from ``rd_out``. When no read takes that edge it is written at once, which gives the write edge 7 of the plan's pipeline table. When a read takes it, the merged row is registered and written from that register at the first edge without a read. Writing only from the register would move the write to edge 8.
 * ``rd_out`` is valid only in the cycle after an access, since the SRAM drives it to an unknown value after an edge without access and to the read row after a read. The merge must use it in that cycle and never at the later write edge.
