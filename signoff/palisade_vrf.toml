@@ -1,0 +1,96 @@
+include = "signoff/palisade_vrf.limits.toml"
+design = "designs/palisade_vrf.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/palisade_vrf/1_synth.v"
+odb = "build/palisade_vrf/final.odb"
+gds = "build/palisade_vrf/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/palisade_vrf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/palisade_vrf_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "vrf_bank_group"
+lef = "build/vrf_bank_group/vrf_bank_group.lef"
+gds = "build/vrf_bank_group/final.gds"
+lib = { slow = "build/vrf_bank_group/vrf_bank_group_slow.lib", typical = "build/vrf_bank_group/vrf_bank_group_typical.lib", fast = "build/vrf_bank_group/vrf_bank_group_fast.lib" }
+
+[[macro]]
+name = "vrf_compress"
+lef = "build/vrf_compress/vrf_compress.lef"
+gds = "build/vrf_compress/final.gds"
+lib = { slow = "build/vrf_compress/vrf_compress_slow.lib", typical = "build/vrf_compress/vrf_compress_typical.lib", fast = "build/vrf_compress/vrf_compress_fast.lib" }
+
+# port budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["in_*", "rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["cmd_*", "done_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# Every port is driven as if by the neighbour's port buffer and loaded with one buffer input beyond about 20 um of wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the clk domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["aresetn"]
+modes = ["func"]
+reason = "aresetn is asynchronous at the pin and enters the aclk domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in shift the synchroniser flops are links of the scan chains and take their scan input, not the pin"
+
+[power]
+workload = "test=workload"
