@@ -66,7 +66,8 @@
       "+test=done_backpressure",
       "+test=misuse+counters",
       "+test=source_reads+overlap",
-      "+test=cases"
+      "+test=cases",
+      "+test=credits+completion+priority"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,7 +55,8 @@
       "+test=done_backpressure",
       "+test=misuse+counters",
       "+test=source_reads+overlap",
-      "+test=cases"
+      "+test=cases",
+      "+test=credits+completion+priority"
     ]
   },
   "spec": "doc/plan.rst",

@@ -608,15 +608,6 @@ package vrf_model_pkg;
         default: return '0;
       endcase
     endfunction
-
-    function logic [31:0] field_mask(logic [11:0] address);
-      case ({address[11:2], 2'b00})
-        ADDR_CTRL: return CTRL_FIELDS;
-        ADDR_READ_PRIO: return READ_PRIO_FIELDS;
-        ADDR_STATUS: return 32'h0000_001F;
-        default: return 32'hFFFF_FFFF;
-      endcase
-    endfunction
   endclass
 
 endpackage

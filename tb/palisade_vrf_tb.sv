@@ -186,6 +186,8 @@ module palisade_vrf_tb;
   bit ar_fire = 1'b0;
   int done_ready_mode = 1;
   int done_ready_percent = 50;
+  bit axi_backpressure = 1'b0;
+  int axi_ready_percent = 40;
 
   // bookkeeping by tag
   int next_tag = 1;
@@ -214,6 +216,14 @@ module palisade_vrf_tb;
   longint aw_edge_of[int];
   longint w_edge_of[int];
   longint ar_edge_of[int];
+  longint beat_edges[$];
+
+  // AXI4-Lite payload held while valid waits for ready
+  bit r_held = 1'b0;
+  logic [31:0] r_held_data;
+  logic [1:0] r_held_resp;
+  bit b_held = 1'b0;
+  logic [1:0] b_held_resp;
 
   // figures
   int worst_read_latency = -1;
@@ -361,6 +371,8 @@ module palisade_vrf_tb;
 
     // AXI4-Lite pins change only after an aclk edge
     if (axi_edge(edge_count)) begin
+      s_axi_rready = !axi_backpressure || $urandom_range(99) < axi_ready_percent;
+      s_axi_bready = !axi_backpressure || $urandom_range(99) < axi_ready_percent;
       if (aw_fire) begin
         void'(aw_queue.pop_front());
         aw_fire = 1'b0;
@@ -446,6 +458,8 @@ module palisade_vrf_tb;
     end
     b_waiting.delete();
     r_waiting.delete();
+    r_held = 1'b0;
+    b_held = 1'b0;
     aw_done.delete();
     w_done.delete();
     model.reset_axi();
@@ -566,6 +580,7 @@ module palisade_vrf_tb;
         if (first_beat_after_reset < 0 && clk_reset_release_edge > clk_reset_assert_edge) begin
           first_beat_after_reset = next;
         end
+        beat_edges.push_back(next);
         model.accept_beat(in_data, in_mask, in_reg);
       end
       if (rd_valid && rd_ready && !rd_source) begin
@@ -613,6 +628,22 @@ module palisade_vrf_tb;
 
   function automatic void sample_axi(longint next);
     int id;
+    if (r_held && !s_axi_rvalid) begin
+      model.fail("s_axi_rvalid fell before s_axi_rready");
+    end else if (r_held && (s_axi_rdata !== r_held_data || s_axi_rresp !== r_held_resp)) begin
+      model.fail($sformatf("AXI4-Lite read data changed while waiting for s_axi_rready: %08h resp %0d, then %08h resp %0d",
+                           r_held_data, r_held_resp, s_axi_rdata, s_axi_rresp));
+    end
+    r_held = s_axi_rvalid && !s_axi_rready;
+    r_held_data = s_axi_rdata;
+    r_held_resp = s_axi_rresp;
+    if (b_held && !s_axi_bvalid) begin
+      model.fail("s_axi_bvalid fell before s_axi_bready");
+    end else if (b_held && s_axi_bresp !== b_held_resp) begin
+      model.fail($sformatf("AXI4-Lite write response changed while waiting for s_axi_bready: %0d, then %0d", b_held_resp, s_axi_bresp));
+    end
+    b_held = s_axi_bvalid && !s_axi_bready;
+    b_held_resp = s_axi_bresp;
     if (s_axi_bvalid && s_axi_bready) begin
       if (b_waiting.size() == 0) begin
         model.fail("bvalid with no write outstanding");
@@ -952,21 +983,20 @@ module palisade_vrf_tb;
       end
     endtask
 
-    // a read checked against the model in a quiet state
+    // a read checked against the model in a quiet state, all 32 bits, since
+    // bits outside the fields and unmapped addresses read as 0
     task automatic axi_check(logic [11:0] address);
       logic [31:0] data;
       logic [1:0] response;
       logic [31:0] expected;
-      logic [31:0] fields;
       axi_read(address, data, response);
       expected = model.register_value(address);
-      fields = model.field_mask(address);
       if (response !== (model.mapped(address) ? RESP_OKAY : RESP_SLVERR)) begin
         model.fail($sformatf("AXI4-Lite read of %03h: expected response %0d, seen %0d",
                              address, model.mapped(address) ? RESP_OKAY : RESP_SLVERR, response));
       end
-      if ((data & fields) !== (expected & fields)) begin
-        model.fail($sformatf("AXI4-Lite read of %03h: expected %08h, seen %08h", address, expected & fields, data & fields));
+      if (data !== expected) begin
+        model.fail($sformatf("AXI4-Lite read of %03h: expected %08h, seen %08h", address, expected, data));
       end
     endtask
 

@@ -438,9 +438,10 @@
       logic [31:0] previous;
       logic [31:0] data;
       logic [1:0] response;
-      logic [11:0] unmapped[5] = '{12'h00C, 12'h028, 12'h100, 12'h800, 12'hFFC};
+      logic [11:0] unmapped[9] = '{12'h00C, 12'h00E, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
       logic [11:0] read_only[7] = '{ADDR_STATUS, ADDR_BEATS, ADDR_ELEMENTS, ADDR_DONES, ADDR_READS, ADDR_REPLAYS, ADDR_MISMATCH};
       reset_all();
+      axi_backpressure = 1'b1;
       fill(1, 8);
 
       // beats without a command: two are held, the third waits
@@ -512,6 +513,15 @@
         end
       end
       axi_check_all();
+
+      // bits outside the fields are not stored and read as 0
+      axi_write_checked(ADDR_CTRL, 32'hFFFF_FFFF);
+      axi_check(ADDR_CTRL);
+      axi_write_checked(ADDR_READ_PRIO, 32'hFFFF_FFFE);
+      axi_check(ADDR_READ_PRIO);
+      axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET);
+      axi_check(ADDR_READ_PRIO);
+      axi_backpressure = 1'b0;
     endtask
 
     // R9 every AXI4-Lite register and counter, enables and read priority
@@ -522,6 +532,7 @@
       int latency;
       longint start;
       reset_all();
+      axi_backpressure = 1'b1;
       axi_check_all();
       read_replays(replays);
       if (replays !== 0) begin
@@ -673,6 +684,7 @@
         model.fail("REPLAYS did not count while reads held every bank");
       end
       axi_check_all();
+      axi_backpressure = 1'b0;
     endtask
 
     // a read taken no later than the write it meets returns the old value
@@ -760,6 +772,7 @@
       void'(push_read(5'd7, 4'd3, 1'b1));
       wait_idle();
       read_back(4, 7);
+      test_source_order();
     endtask
 
     // R5 R8 twelve one-element compresses to bank 0, a dense one, a waiting read
@@ -940,6 +953,214 @@
       end
     endtask
 
+    // index of the model's command accepted at an edge
+    function automatic int command_at(longint accept_edge);
+      foreach (model.commands[c]) begin
+        if (model.commands[c].accept_edge == accept_edge) begin
+          return c;
+        end
+      end
+      return -1;
+    endfunction
+
+    // beats accepted on consecutive edges from the first accepted at or after an edge
+    function automatic int consecutive_beats(longint from_edge, output longint first_edge);
+      int count;
+      count = 0;
+      first_edge = -1;
+      foreach (beat_edges[i]) begin
+        if (beat_edges[i] < from_edge) begin
+          continue;
+        end
+        if (first_edge < 0) begin
+          first_edge = beat_edges[i];
+        end
+        if (beat_edges[i] != first_edge + count) begin
+          break;
+        end
+        count++;
+      end
+      return count;
+    endfunction
+
+    // credits: dense beats fill every bank queue up to its credit count
+    task automatic test_credits();
+      longint start;
+      longint first_edge;
+      int seen;
+      int expected;
+      reset_all();
+
+      // On an idle unit beat j is accepted at edge j and granted at edge j + 4, and
+      // every bank reads its first row at edge 6 and then starts an RMW every second
+      // edge. A credit is counted two edges after its read edge, from edge 8 on, so
+      // the counters first stand at 0 after edge 2 * WRITE_QUEUE_DEPTH - 1 and edge
+      // 2 * WRITE_QUEUE_DEPTH is the first without a grant. The held rank register
+      // reaches in_ready through the registered readies of the compress input buffer
+      // and the skid buffer, so in_ready is low for edge 2 * WRITE_QUEUE_DEPTH + 2.
+      // The passes start after 0 to 31 idle cycles, so that the stream meets the
+      // credit logic in as many idle states.
+      expected = 2 * vrf_pkg::WRITE_QUEUE_DEPTH + 2;
+      for (int pass = 0; pass < 32; pass++) begin
+        wait_cycles(pass);
+        start = edge_count + 2;
+        for (int i = 0; i < 4; i++) begin
+          void'(push_command(5'(4 + i), 5'd16, start));
+        end
+        for (int b = 0; b < 64; b++) begin
+          push_beat(5'(4 + b / 16), 16'hFFFF, random_data(), start + 1);
+        end
+        wait_idle();
+        seen = consecutive_beats(start, first_edge);
+        if (seen != expected) begin
+          model.fail($sformatf("dense stream at depth %0d: %0d beats taken before in_ready fell, expected %0d",
+                               vrf_pkg::WRITE_QUEUE_DEPTH, seen, expected));
+        end
+        if (pass % 8 == 7) begin
+          read_back(4, 7);
+        end
+      end
+    endtask
+
+    // completion: bank x writes the last element of compress A while bank x + 1
+    // writes an element of the next compress B at the same edge
+    task automatic test_completion();
+      longint start;
+      int tag_a;
+      int tag_b;
+      int a;
+      int b;
+      longint first_edge;
+      logic [15:0] last_mask;
+      logic [15:0] next_mask;
+      reset_all();
+      fill(0, 4);
+
+      // With the commands ahead of the beats, beats at edges 0, 1 and 2 and nothing
+      // else in flight, bank x reads element x at edge 6 and element 16 + x, which
+      // arrives at edge 6, at edge 8 after its write at 7, so A is written at edge 9
+      // and its done follows at 10. Bank x + 1 reads B's element at 8 and writes it
+      // at 9. Banks 0 to x write B's elements at edge 11, so B's done follows at 12.
+      // The second pass sends A's second beat and B's beat one edge later, which
+      // moves their arrival but not a single write or done.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int x = 0; x < 16; x++) begin
+          last_mask = 16'((32'h2 << x) - 1);
+          next_mask = x >= 14 ? 16'hFFFF : 16'((32'h4 << x) - 1);
+          start = edge_count + 2;
+          tag_a = push_command(5'(8 + pass), 5'd2, start);
+          tag_b = push_command(5'(9 - pass), 5'd1, start);
+          push_beat(5'(8 + pass), 16'hFFFF, random_data(), start + 2);
+          push_beat(5'(8 + pass), last_mask, random_data(), start + 2 + 2 * pass);
+          push_beat(5'(9 - pass), next_mask, random_data(), start + 2 + 2 * pass);
+          wait_idle();
+          a = command_at(command_accept_edge_of_tag[tag_a]);
+          b = command_at(command_accept_edge_of_tag[tag_b]);
+          first_edge = model.commands[a].first_beat_edge;
+          if (model.commands[a].last_beat_edge != first_edge + 1 + pass || model.commands[b].last_beat_edge != first_edge + 2 + pass
+              || command_accept_edge_of_tag[tag_b] > first_edge + 2) begin
+            $display("note: completion pass %0d bank %0d: beats not on consecutive edges, timing not checked", pass, x);
+            continue;
+          end
+          if (command_done_edge_of_tag[tag_a] != first_edge + 10 || command_done_edge_of_tag[tag_b] != first_edge + 12) begin
+            model.fail($sformatf("bank %0d last: done of A at edge %0d and of B at %0d, expected %0d and %0d",
+                                 x, command_done_edge_of_tag[tag_a] - first_edge, command_done_edge_of_tag[tag_b] - first_edge,
+                                 10, 12));
+          end
+        end
+        read_back(8, 9);
+      end
+    endtask
+
+    // write-first read priority, with elements waiting throughout and with none
+    task automatic test_priority();
+      int limits[3] = '{0, 5, 12};
+      int tag;
+      int latency;
+      reset_all();
+      fill(0, 1);
+      foreach (limits[l]) begin
+        axi_write_checked(ADDR_READ_PRIO, (limits[l] << 8) | 1);
+        wait_cycles(ENABLE_SETTLE_CYCLES);
+
+        // nothing waits to be written, so a read issues at once
+        for (int i = 0; i < 3; i++) begin
+          tag = push_read(5'd0, 4'(i));
+          wait_read(tag);
+          latency = read_edge_of_tag[tag] - read_accept_edge_of_tag[tag];
+          if (latency != 5) begin
+            model.fail($sformatf("write-first, limit %0d, no element waiting: read took %0d cycles, expected 5", limits[l], latency));
+          end
+        end
+
+        // two dense compresses keep elements waiting for some 70 cycles, and each
+        // read is held for exactly the limit
+        void'(push_compress(5'd2, 16, 100));
+        void'(push_compress(5'd3, 16, 100));
+        wait_cycles(14);
+        for (int i = 0; i < 2; i++) begin
+          tag = push_read(5'd1, 4'(i));
+          wait_read(tag);
+          latency = read_edge_of_tag[tag] - read_accept_edge_of_tag[tag];
+          if (latency != 5 + limits[l]) begin
+            model.fail($sformatf("write-first, limit %0d, elements waiting: read took %0d cycles, expected %0d",
+                                 limits[l], latency, 5 + limits[l]));
+          end
+        end
+        wait_idle();
+      end
+      axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET);
+      wait_cycles(ENABLE_SETTLE_CYCLES);
+      read_back(2, 3);
+    endtask
+
+    // source reads against filled compresses whose beats are still at ingress,
+    // and in-place compresses in every command queue entry
+    task automatic test_source_order();
+      int tag;
+      int source;
+      logic [15:0] mask;
+      fill(10, 13);
+
+      // both beats accepted before the command, so the compress is filled at its command
+      for (int pass = 0; pass < 3; pass++) begin
+        push_beat(5'd10, random_mask(80), random_data());
+        push_beat(5'd10, random_mask(80), random_data());
+        wait_cycles(6);
+        if (pass == 0) begin
+          tag = push_command(5'd10, 5'd2);
+          wait_command_accepted(tag);
+        end else begin
+          void'(push_command(5'd11, 5'd1));
+          tag = push_command(5'd10, 5'(pass));
+          wait_command_accepted(tag);
+        end
+        tag = push_read(5'd10, 4'd0, 1'b1);
+        void'(push_read(5'd10, 4'd1, 1'b1));
+        wait_read(tag);
+        if (pass == 2) begin
+          // the second beat went to v11's command, so v10's compress still takes a beat
+          push_beat(5'd10, random_mask(80), random_data());
+        end
+        wait_idle();
+      end
+
+      // in place, four times, so that every command queue entry holds one
+      for (int i = 0; i < 4; i++) begin
+        tag = push_command(5'(10 + i), 5'd4);
+        wait_command_accepted(tag);
+        for (int k = 0; k < 4; k++) begin
+          source = push_read(5'(10 + i), 4'(k), 1'b1);
+          wait_read(source);
+          mask = random_mask(60);
+          push_beat(5'(10 + i), mask, read_data_of_tag[source]);
+          wait_beats_drained();
+        end
+      end
+      wait_idle();
+      read_back(10, 13);
+    endtask
+
     task automatic run_test(string name);
       case (name)
         "workload": test_workload();
@@ -955,6 +1176,9 @@
         "source_reads": test_source_reads();
         "overlap": test_overlap();
         "cases": test_cases();
+        "credits": test_credits();
+        "completion": test_completion();
+        "priority": test_priority();
         default: model.fail($sformatf("unknown test %s", name));
       endcase
     endtask
