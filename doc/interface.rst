@@ -167,6 +167,7 @@ Read port
      - element ``16k+s`` in bits ``[32s+31:32s]``
 
 Responses have no backpressure.
+``rd_ready`` falls for the edge after each accepted read, so the port takes at most one read every two cycles.
 Ordinary reads are answered in order of acceptance, and so are source reads.
 A source read can be answered before an ordinary read that was accepted earlier and is waiting.
 
@@ -181,6 +182,7 @@ A held done never delays a read.
 A steady stream of reads therefore keeps commands out.
 
 A source read waits only for compresses to its register whose beats have all been accepted.
+A source read and a command accepted at the same edge are ordered with the source read first.
 It does not wait for the compress that is taking beats, nor for commands accepted after that one, so a compress can fetch its own source, and an in-place compress (source and destination the same) can fetch its own destination.
 The datapath must present the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
 While an accepted compress still has beats to come, at most one ordinary read may be outstanding (accepted and not yet answered), since a second one that must wait holds the port and keeps out the source reads that the compress needs.
@@ -246,6 +248,7 @@ The write address and data can arrive in either order or together.
 One write and one read are handled at a time.
 A read and a write of one register at the same ``aclk`` edge return the value from before the write.
 Address bits ``[1:0]`` are ignored, and ``s_axi_wstrb`` selects the bytes written.
+Bits outside the named fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -308,5 +311,6 @@ The counters are 32 bits wide, count in the ``clk`` domain and wrap.
 A read of a counter returns a value that was current within two ``clk`` cycles of the read address being accepted.
 ``busy`` is set while any command is outstanding or any beat is held at ingress.
 
-In write-first mode a read that is ready to issue is held while any element is waiting to be written, for at most the starvation limit in cycles, and then issues.
+In write-first mode a read that is ready to issue is held while any element is waiting to be written, and issues when none is waiting or once it has been held for the starvation limit in cycles, whichever comes first.
+With elements waiting throughout, a read returns exactly the starvation limit later than it would without them.
 In the default mode (bit 0 clear) a read issues as soon as its ordering allows, and a steady stream of reads can delay element writes, and so compress progress, without bound.
