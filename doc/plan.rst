@@ -336,7 +336,8 @@ Within a round trip of less than 8 cycles the bank starts at most three of them 
 At a depth of 8 at least four are therefore still waiting when the new element arrives, and the bank does not wait for an element that the ingress holds.
 The rule is a round trip below 8 cycles, and the 4 cycles of the pipeline leave room for a stage on either path.
 Counted from grant to grant, a credit spent at the grant edge ``g`` is back in the counter for a grant at edge ``g + 5`` when its element bypasses the queue.
-A dense stream of beats into an idle unit with no reads is taken without a stall for exactly ``2 * WRITE_QUEUE_DEPTH + 2`` beats (50 at depth 24), since each bank starts one RMW every second edge and the registered readies add two beats; the bench checks that count at depths 8, 16 and 24.
+A dense stream of beats into an idle unit with no reads is taken without a stall for exactly ``2 * WRITE_QUEUE_DEPTH + 2`` beats (50 at depth 24), since each bank starts one RMW every second edge and the registered readies add two beats.
+The bench checks that count at depths 8, 16 and 24.
 
 The grant loop runs from the counters and ``base`` through ``L``, ``R`` and the lane comparison to the updates, and closes in one cycle.
 It must close at 1.25 ns as placed at the SS corner.
