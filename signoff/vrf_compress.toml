@@ -52,3 +52,19 @@ build = "DATABASE=build/vrf_compress/4_place.odb FAULT_DATABASE=build/vrf_compre
 command = "make check-floorplan LEVEL=vrf_compress DATABASE=build/vrf_compress/4_place.odb"
 says = "FAIL pins/south_slots"
 needs = ["build/vrf_compress/4_place.odb"]
+
+# the shift simulation, on a placed database whose chain 1 bypasses its tenth flop
+[[fault]]
+name = "bypassed_scan_flop"
+build = "DATABASE=build/vrf_compress/4_place.odb FAULT_DATABASE=build/vrf_compress/4_place.odb SCAN_LISTING=build/vrf_compress/scan_chains.txt FAULT_CHAIN=1 FAULT_POSITION=9 openroad -exit -no_init -no_splash tests/cases/scan_skipped_flop.tcl"
+command = "make scan-sim-vrf_compress DATABASE_vrf_compress=build/vrf_compress/4_place.odb"
+says = "FAIL chain 1"
+needs = ["build/vrf_compress/4_place.odb"]
+
+# the Vt check, on a placed database with half its cells swapped to SLVT
+[[fault]]
+name = "slvt_share"
+build = "DATABASE=build/vrf_compress/4_place.odb FAULT_DATABASE=build/vrf_compress/4_place.odb openroad -exit -no_init -no_splash tests/cases/vt_slvt_swap.tcl"
+command = "make check-vt-vrf_compress DATABASE_vrf_compress=build/vrf_compress/4_place.odb"
+says = "FAIL vt/vrf_compress"
+needs = ["build/vrf_compress/4_place.odb"]

@@ -1,0 +1,91 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set levels $::env(LEVELS)
+set netlist_dir $::env(CHECK_NETLISTS)
+set top palisade_vrf
+source $::env(FLOW_DIR)/platform.tcl
+sta::set_thread_count 4
+suppress_msg 1212 1111
+
+# libraries of one corner
+# The SRAM has only a typical view, which both corners read.
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach lib [liberty_files $process $vt] {
+    read_liberty $lib
+  }
+}
+read_liberty $sram_lib
+
+# netlists
+# A level's final netlist is read where it exists, else the one written from its newest database.
+# Its SPEF is read only with its final netlist, and only once sign-off has extracted it.
+set instances {
+  vrf_bank_group {u_bank_group_0 u_bank_group_1 u_bank_group_2 u_bank_group_3}
+  vrf_compress {u_compress}
+  palisade_vrf {{}}
+}
+set parasitics {}
+set unextracted {}
+set ideal {}
+foreach level $levels {
+  set final build/$level/final.v
+  if {[file exists $final]} {
+    read_verilog $final
+    set spef [lindex [lsort -decreasing [glob -nocomplain build/signoff*/$level/parasitics/$corner.spef]] 0]
+    if {$spef eq ""} {
+      lappend unextracted $level
+    } else {
+      foreach path [dict get $instances $level] {
+        lappend parasitics $path $spef
+      }
+    }
+  } else {
+    read_verilog $netlist_dir/$level.v
+    lappend unextracted $level
+    set channel [open $netlist_dir/$level.source]
+    set database [string trim [read $channel]]
+    close $channel
+    if {![regexp {(6_cts|7_route|final)\.odb$} $database]} {
+      lappend ideal $level
+    }
+    puts "NOTE $level: netlist written from $database"
+  }
+}
+link_design -no_black_boxes $top
+
+foreach {path spef} $parasitics {
+  if {$path eq ""} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+}
+if {[llength $unextracted]} {
+  puts "NOTE no parasitics for [join $unextracted {, }], so their wires are not timed"
+}
+
+# constraints
+# The clocks are propagated only once every level has its tree.
+set ::clock_tree_built [expr {[llength $ideal] == 0}]
+if {[llength $ideal]} {
+  puts "NOTE ideal clocks, because no clock tree is built in [join $ideal {, }]"
+}
+read_sdc $::env(FLOW_DIR)/constraints/${top}_$mode.sdc
+
+# worst and total negative slack
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
+set failed 0
+foreach {check side} {setup max hold min} {
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+  if {$worst < 0} {
+    incr failed
+  }
+  puts [format "%s %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check $worst $total]
+}
+exit [expr {$failed ? 1 : 0}]
