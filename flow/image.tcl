@@ -61,7 +61,13 @@ foreach region [$block getRegions] {
 if {$::env(IMAGE_VIEW) eq "congestion"} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-  global_route -allow_congestion
+  set tech [[ord::get_db] getTech]
+  if {[llength $partition_blackboxes] > 0} {
+    set above_top [$tech findRoutingLayer [expr {[[$tech findLayer $top_routing_layer] getRoutingLevel] + 1}]]
+    set_routing_layers -signal M2-[$above_top getName] -clock M4-[$above_top getName]
+    set_global_routing_layer_adjustment [$above_top getName] 1.0
+  }
+  global_route -allow_congestion -congestion_iterations 20
   gui::dump_heatmap Routing $table.heat
   set heat [open $table.heat]
   gets $heat

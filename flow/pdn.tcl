@@ -32,11 +32,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # partitions
-# At the top, M7 straps over each partition land on its M6 supply pins.
+# At the top, the core grid's M7 straps run across the partitions, and a grid of connections alone
+# lands them on each partition's M6 supply pins. Straps of the partitions' own would stand apart
+# from the core grid.
 if {[llength $partition_blackboxes] > 0} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_blackboxes \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -144,16 +144,17 @@ switch $scan_chain_shape {
 
 # synchronisers
 # A synchroniser's second stage follows its first stage directly, so that no chain ends on a
-# first stage and no first stage feeds a flop of another synchroniser.
+# first stage and no first stage feeds a flop of another synchroniser. The two stages can fall in
+# different shares, so every second stage is taken out of all chains before it is put back.
+set second_stages {}
+foreach flop $scan_flops {
+  if {[string match *first_stage_reg [$flop getName]]} {
+    regsub {first_stage_reg$} [$flop getName] sync_out_reg second_name
+    lappend second_stages [$block findInst $second_name]
+  }
+}
 set ordered_chains {}
 foreach chain $chains {
-  set second_stages {}
-  foreach flop $chain {
-    if {[string match *first_stage_reg [$flop getName]]} {
-      regsub {first_stage_reg$} [$flop getName] sync_out_reg second_name
-      lappend second_stages [$block findInst $second_name]
-    }
-  }
   set ordered {}
   foreach flop $chain {
     if {$flop in $second_stages} {

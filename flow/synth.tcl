@@ -26,6 +26,16 @@ foreach module $partition_blackboxes {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
 
+# registers kept apart
+# Registers that hold equal bits for several banks (the row and half of each bank's output) would be
+# merged into one flop driving pins up to 80 um apart, so each one is kept as its own register.
+# The frontend has already flattened the design, so the registers are found by their hierarchical names.
+foreach register $kept_registers {
+  select -set kept $design/w:$register %ci1 {t:$*dff*} %i
+  select -assert-min 1 @kept
+  setattr -set keep 1 @kept
+}
+
 # generic synthesis
 # Adders use the Kogge-Stone carry map and stay out of the full-adder cells,
 # because FAx1 chains were too slow for 1.25 ns at the slow corner.
@@ -67,6 +77,22 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
+
+# partition instances
+# The frontend records a black box's localparams on its instances, and the later stages' netlist
+# reader does not accept parameters, so they are cleared.
+foreach module $partition_blackboxes {
+  tee -q -o $out/blackbox.il dump t:$module
+  set channel [open $out/blackbox.il]
+  set parameters {}
+  foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $channel]] {
+    lappend parameters $name
+  }
+  close $channel
+  foreach name [lsort -unique $parameters] {
+    setparam -unset $name t:$module
+  }
+}
 
 # checks and counts
 tee -o $out/1_synth_check.txt check -mapped

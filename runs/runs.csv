@@ -12,3 +12,22 @@ r04,vrf_compress,1_synth,,,,,,2370.5,16216,,
 r04,vrf_compress,4_place,15.4,0.0,0.9,,,2877.7,18156,54.9,0.0
 r05,vrf_compress,1_synth,,,,,,2351.3,16089,,
 r05,vrf_compress,4_place,-8.6,-17.1,2.0,,,2840.4,17789,54.2,0.0
+r11,vrf_bank_group,1_synth,,,,,,2228.7,14559,,
+r11,vrf_bank_group,4_place,59.9,0.0,0.0,,,2760.2,14750,53.0,0.0
+r11,vrf_bank_group,5_grt,57.9,0.0,1.9,0,,2760.2,14750,53.0,0.0
+r11,vrf_compress,1_synth,,,,,,2371.7,16074,,
+r12,vrf_compress,4_place (output registers as placed),-139.6,-139.6,1.8,,,2884.7,17987,50.0,0.0
+r12,vrf_compress,4_place (register moved alone),-430.9,-2364.9,1.8,,,2891.1,18030,50.1,0.0
+r11,vrf_compress,4_place,40.1,0.0,1.8,,,2888.5,18013,50.0,0.0
+r13,vrf_compress,5_grt,-283.2,-4734.3,1.8,2239,,2888.5,18013,50.0,0.0
+r13,vrf_compress,4_place (42% scratch build),20.1,0.0,2.2,,,2882.2,17974,42.1,0.0
+r13,vrf_compress,5_grt (42% scratch build),-11.3,-27.5,2.5,96,,2882.2,17974,42.1,0.0
+r14,palisade_vrf,1_synth,,,,,,1808.2,12670,,
+r14,palisade_vrf,4_place (AXI region only),-47.7,-444.5,2.2,,,2405.1,13674,86.8,0.0
+r14,palisade_vrf,5_grt (AXI region only; M7 blocked over partitions),-2740.3,-378984.0,2.6,9048,,2405.1,13674,86.8,0.0
+r14,palisade_vrf,4_place (completion region),-214.7,-13308.3,2.3,,,2427.5,13889,86.8,0.0
+r14,palisade_vrf,5_grt (completion region; M7 blocked over partitions),-6441.7,-811796.2,2.7,19978,,2427.5,13889,86.8,0.0
+r14,palisade_vrf,5_grt (completion region; M7 open),-1085.0,-127052.2,2.7,10,,2427.5,13889,86.8,0.0
+r14,palisade_vrf,4_place (command region at the centre of the middle channel),-261.3,-10470.7,2.2,,,2436.4,13853,86.8,0.0
+r14,palisade_vrf,4_place,65.2,0.0,2.2,,,2421.4,13856,86.8,0.0
+r14,palisade_vrf,5_grt,-791.7,-18531.4,2.5,870,,2421.4,13856,86.8,0.0

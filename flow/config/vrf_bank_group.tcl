@@ -3,6 +3,7 @@ set partition_blackboxes {}
 
 # synthesis
 set abc_delay_ps 1000
+set kept_registers {}
 
 # floorplan
 set die_width 80.0
@@ -11,6 +12,7 @@ set utilisation 0.53
 set sram_channel 12.0
 set sram_stack_gap 2.16
 set macro_halo 1.0
+set repair_allowance 0.013
 
 # power grid
 set supply_pin_layer M6

@@ -3,12 +3,14 @@ set partition_blackboxes {}
 
 # synthesis
 set abc_delay_ps 1000
+set kept_registers {u_west.bank_row u_west.bank_half u_east.bank_row u_east.bank_half}
 
 # floorplan
 set die_width 330.0
 set core_margin 0.54
 set utilisation 0.50
 set macro_halo 1.0
+set repair_allowance 0.031
 set grant_width 40.0
 
 # power grid
@@ -16,6 +18,7 @@ set supply_pin_layer M6
 
 # placement
 set place_density 0.60
+set pin_register_reach 15.0
 
 # scan
 set scan_chain_count 3

@@ -25,29 +25,129 @@ for {set group 0} {$group < 4} {incr group} {
   place_macro -macro_name u_bank_group_$group -location [list [on_grid $x 0.432] $bank_row_y] -orientation R0
 }
 set bank_row_top [expr {$bank_row_y + $bank_group_height}]
+
+# keep-out around each partition
+set halo [expr {int($macro_halo * $units)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getHalo] eq "NULL"} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
 puts [format "bands: south %.2f, compress %.2f, middle %.2f, bank row %.2f, north %.2f um" \
   $compress_y $compress_height [expr {$bank_row_y - $compress_y - $compress_height}] \
   $bank_group_height [expr {$die_height - $bank_row_top}]]
 
-# north reserve
-# The strip above the bank row is kept for routing, since revision B gives it up.
-set units_per_micron $units
-odb::dbBlockage_create $block 0 [expr {int($bank_row_top * $units)}] \
-  [expr {int($die_width * $units)}] [expr {int($die_height * $units)}]
+# top logic in the channels
+# A block of the top's own logic is kept in its channel by a region that the placer observes through
+# its group. The AXI4-Lite block stands at the north end of the channel between bank groups 1 and 2,
+# under its pins, with the rows above it left to the port buffers, which join no group. Command and
+# done stand in the east edge channel and the end of the middle channel, beside their pins. The skid
+# buffers and response registers need no region, since their pins hold them in the south channel
+# above their slots. Completion counting has none either: its all-bank decision closes in one cycle,
+# and spread along the middle channel it missed by 215 ps as placed. Registers are found by name, and
+# the unnamed logic that serves only one block joins it.
+proc instance_box {name} {
+  global block units
+  set box [[$block findInst $name] getBBox]
+  list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]
+}
+lassign [instance_box u_compress] compress_x0 compress_y0 compress_x1 compress_y1
+lassign [instance_box u_bank_group_1] - - axi_channel_low -
+lassign [instance_box u_bank_group_2] axi_channel_high - - -
+set middle_high [expr {$bank_row_y - $macro_halo}]
+set east_low [expr {$compress_x1 + $macro_halo}]
+set top_regions [list \
+  axi [list [expr {$axi_channel_low + $macro_halo}] [expr {$bank_row_top - $axi_port_rows - $axi_block_height}] \
+    [expr {$axi_channel_high - $macro_halo}] [expr {$bank_row_top - $axi_port_rows}]] \
+    {^u_axi_(registers|reset_sync)\.} {s_axi_*} \
+  command [list $east_low $compress_y0 [expr {$die_width - $core_margin}] $middle_high] \
+    {^u_command_queue\.(entry|beats|element_count|done|paired|retired|taken|head|tail|occupancy|pair_pointer|ready_q|outstanding)} \
+    {cmd_* done_*}]
 
-# AXI4-Lite block
-# The AXI4-Lite registers stand at the north end of the channel between bank groups 1 and 2,
-# under their pins.
-set channel_low [expr {$die_width / 2 - $bank_group_channel / 2}]
-set channel_high [expr {$die_width / 2 + $bank_group_channel / 2}]
-set axi_region [odb::dbRegion_create $block axi]
-odb::dbBox_create $axi_region [expr {int($channel_low * $units)}] \
-  [expr {int(($bank_row_top - $axi_block_height) * $units)}] \
-  [expr {int($channel_high * $units)}] [expr {int($bank_row_top * $units)}]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_axi_(registers|reset_sync)\.} [$inst getName]]} {
-    $axi_region addInst $inst
+# A logic cell joins a block when all that its output drives is in the block or at the block's ports,
+# or when all that drives its inputs is, repeated until no more join.
+proc in_block {net direction block_cells ports} {
+  foreach port [$net getBTerms] {
+    set listed 0
+    foreach pattern $ports {
+      if {[string match $pattern [$port getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      return 0
+    }
   }
+  foreach iterm [$net getITerms] {
+    set driving [$iterm isOutputSignal]
+    if {($direction eq "loads") != $driving && ![dict exists $block_cells [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc joins_block {inst block_cells ports} {
+  set loads 1
+  set drivers 1
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set loads [expr {$loads && [in_block $net loads $block_cells $ports]}]
+    } else {
+      set drivers [expr {$drivers && [in_block $net drivers $block_cells $ports]}]
+      incr inputs
+    }
+  }
+  return [expr {$inputs > 0 && ($loads || $drivers)}]
+}
+
+set grouped {}
+foreach {name box patterns ports} $top_regions {
+  set block_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $grouped [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        dict set block_cells [$inst getName] $inst
+        break
+      }
+    }
+  }
+  set joined 1
+  while {$joined > 0} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $block_cells [$inst getName]]
+          || [dict exists $grouped [$inst getName]]} {
+        continue
+      }
+      if {[joins_block $inst $block_cells $ports]} {
+        dict set block_cells [$inst getName] $inst
+        incr joined
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {int($value * $units)}}]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  dict for {cell inst} $block_cells {
+    $group addInst $inst
+    dict set grouped $cell 1
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+  }
+  lassign $box x0 y0 x1 y1
+  puts [format "region %s: %d cells, %.1f um2 in %.1f x %.1f um at (%.1f, %.1f)" $name [dict size $block_cells] \
+    $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
 }
 
 # south pins
@@ -78,21 +178,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 place_pins_along west [list 1.0 [expr {$middle_y - 3}]] $scan_pins
 
 # east pins
-# Command and done enter beside the compress band, where the east edge channel holds the
-# command queue and the done port.
+# Command and done enter beside the compress band and the middle channel, next to the east edge
+# channel that holds the command queue and the done port.
 set east_pins {}
 foreach port [$block getBTerms] {
   if {[regexp {^(cmd|done)_} [$port getName]]} {
     lappend east_pins [$port getName]
   }
 }
-place_pins_along east [list 1.0 [expr {$bank_row_y - 1}]] [lsort -dictionary $east_pins]
+place_pins_along east [list $compress_y0 $bank_row_y] [lsort -dictionary $east_pins]
 
 # north pins
+# The AXI4-Lite pins stand within the channel between bank groups 1 and 2, over the AXI4-Lite block,
+# on the vertical layers M5 and M7 in turn. Revision B then moves them only in y.
 set axi_pins {}
 foreach port [$block getBTerms] {
   if {[string match s_axi_* [$port getName]]} {
     lappend axi_pins [$port getName]
   }
 }
-place_pins_along north [list [expr {$die_width / 2 - 30}] [expr {$die_width / 2 + 30}]] [lsort -dictionary $axi_pins]
+place_pins_along north [list [expr {$axi_channel_low + $macro_halo}] [expr {$axi_channel_high - $macro_halo}]] \
+  [lsort -dictionary $axi_pins] {M5 M7}

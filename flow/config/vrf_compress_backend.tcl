@@ -1,0 +1,14 @@
+source $::env(FLOW_DIR)/config/backend.tcl
+
+# clock tree
+# The partition is 330 um long and 17 um high, so the tree is a horizontal trunk with short
+# vertical branches. M6 is the horizontal layer with the lowest resistance below M7 (12 ohm/um
+# against 19 on M5), and an unbuffered 330 um run on it would still take about 90 ps, so the
+# trunk is rebuffered every 60 um.
+set clock_wire_layer M6
+set clock_routing_layers M4-M6
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffer_distance 60.0
+set clock_cluster_size 40
+set clock_cluster_diameter 20.0

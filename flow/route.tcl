@@ -1,0 +1,81 @@
+set stage_input $::env(LEVEL_DIR)/6_cts.odb
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/config/${level}_backend.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+
+# scan enable
+# Both sign-off modes hold scan_en constant, so none of its own paths is ever timed. The flow leaves
+# it free only so that the scan-in paths get hold repair, and cuts the paths that start at it.
+set_false_path -from [get_ports scan_en]
+
+# global route
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_layer_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $level_dir/7_grt_congestion.rpt -verbose
+
+# repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/7_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin_ps
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/7_grt_congestion.rpt
+check_placement -verbose
+global_connect
+
+# timing before detailed routing
+estimate_parasitics -global_routing
+report_stage 7_grt
+report_clock_arrival 7_grt
+set setup_wns [sta::worst_slack -max -scene slow]
+if {$setup_wns < $route_setup_floor_ps} {
+  write_db $level_dir/7_grt_failed.odb
+  error [format "setup slack %.1f ps at global route is below %.1f ps, so detailed routing is not started" \
+    $setup_wns $route_setup_floor_ps]
+}
+write_db $level_dir/7_grt.odb
+
+# detailed route
+detailed_route -output_drc $level_dir/7_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
+
+# antennas
+# The ASAP7 technology LEF states no antenna rules, so this check passes by construction. It stays so
+# that a rule added to the LEF is seen.
+set antenna_nets [check_antennas -report_file $level_dir/7_route_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $level_dir/7_route_drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
+  set antenna_nets [check_antennas -report_file $level_dir/7_route_antenna.rpt]
+}
+
+# router markers
+set markers 0
+if {[file exists $level_dir/7_route_drc.rpt]} {
+  set channel [open $level_dir/7_route_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+set channel [open $level_dir/7_grt.metrics a]
+puts $channel "drc_markers $markers"
+puts $channel "antenna_nets $antenna_nets"
+close $channel
+puts "router markers: $markers, antenna violations: $antenna_nets"
+
+write_db $level_dir/7_route.odb

@@ -1,0 +1,45 @@
+# timing view and abstract of a routed partition
+# One corner a session: with several corners loaded, every view would take the slow corner's
+# clock-to-output and hide hold misses at the top.
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set view_dir $level_dir/views
+set corner $::env(VIEW_CORNER)
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/config/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $view_dir
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+
+suppress_message STA 1212
+suppress_message STA 1111
+set process [dict get {slow SS typical TT fast FF} $corner]
+define_corners $corner
+foreach vt {LVT RVT SLVT} {
+  foreach lib [liberty_files $process $vt] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_liberty -corner $corner $sram_lib
+
+read_db $level_dir/final.odb
+read_spef -corner $corner $level_dir/final.spef
+
+# constraints without any driving cell
+# The clock pin's driver is left out by the constraints' own switch, and the data inputs lose
+# theirs here, since write_timing_model would add a driver's delay to every arc. At the top the
+# partition's inputs are driven by the top's own cells.
+set ::clock_tree_built 1
+set ::timing_model_view 1
+read_sdc $::env(SDC_FILE)
+set_drive 0 [all_inputs]
+
+write_timing_model -scene $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
