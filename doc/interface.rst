@@ -51,7 +51,7 @@ The skew between the ``clk`` and ``aclk`` pins must stay within the limit given 
 
 Each reset is synchronised in its own domain by two flip-flops without asynchronous clear, so both assertion and release take effect two edges after the pin changes.
 A reset must be held low for at least four edges of its clock.
-Every ready and valid output of a domain is the AND of its register and that domain's synchroniser output.
+Every ready and valid output of a domain is an AND of registers and that domain's synchroniser output.
 The last transfer before a reset can complete at the edge at which the synchroniser output falls, and it is then lost with the rest of the domain's state.
 No transfer completes after that edge until the reset ends.
 The ready registers reset to 0 and rise at the first edge after the synchroniser releases, so the first transfer can complete at the second edge after release.
@@ -191,7 +191,7 @@ Two compresses to one register are applied in command order, so the second overw
 Element writes never reorder within a register.
 
 Read latency without contention is 5 cycles from the accepting edge to the edge after which ``rd_data_valid`` is high.
-The latency of a write without contention, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 8 cycles when its command was accepted no later than its beat.
+The latency of a write without contention, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 9 cycles when its command was accepted no later than its beat.
 A dense 256-element compress on an idle unit (nothing outstanding when its command is accepted, no reads) gives ``done_valid`` within 48 cycles of its command, and a sustained stream of dense compresses gives one done every 32 cycles.
 
 Misuse

@@ -107,7 +107,7 @@ module palisade_vrf
   logic [COMMAND_QUEUE_DEPTH-1:0]    entry_written;
   logic [COMMAND_QUEUE_DEPTH-1:0]    entry_accepted;
   logic                              outstanding;
-  logic                              read_pending;
+  logic                              reads_issued;
   logic                              read_waiting;
   logic [2:0]                        commands;
   logic                              done_taken;
@@ -180,7 +180,7 @@ module palisade_vrf
     .done_ready     (done_ready),
     .done_reg       (done_reg),
     .done_count     (done_count),
-    .read_pending   (read_pending),
+    .reads_issued   (reads_issued),
     .pair_valid     (pair_valid),
     .pair_empty     (pair_empty),
     .pair_first     (pair_first),
@@ -227,7 +227,7 @@ module palisade_vrf
     .issue_row       (issue_row),
     .issue_half      (issue_half),
     .bank_read_data  (bank_read_data),
-    .read_pending    (read_pending),
+    .reads_issued    (reads_issued),
     .read_waiting    (read_waiting)
   );
 

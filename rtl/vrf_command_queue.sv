@@ -16,7 +16,7 @@ module vrf_command_queue
   output logic [REGISTER_BITS-1:0]         done_reg,
   output logic [8:0]                       done_count,
 
-  input  logic                             read_pending,
+  input  logic                             reads_issued,
 
   output logic                             pair_valid,
   output logic                             pair_empty,
@@ -84,7 +84,7 @@ module vrf_command_queue
   logic                      pending_now;
 
   // handshakes
-  assign cmd_ready = ready_q & reset_n;
+  assign cmd_ready = ready_q & reads_issued & reset_n;
   assign done_valid = done_valid_q & reset_n;
   assign accept = cmd_valid & cmd_ready;
   assign pop = done_valid & done_ready;
@@ -93,12 +93,11 @@ module vrf_command_queue
   assign head_next = head + pointer_t'(pop);
   assign occupancy_next = occupancy + (POINTER_BITS+1)'(accept) - (POINTER_BITS+1)'(pop);
 
-  // no compress is ordered while a read waits
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= compress_enable & (occupancy_next != (POINTER_BITS+1)'(DEPTH)) & !read_pending;
+      ready_q <= compress_enable & (occupancy_next != (POINTER_BITS+1)'(DEPTH));
     end
   end
 
@@ -126,8 +125,9 @@ module vrf_command_queue
     end
 
     // the bank has caught up when its write count is not behind the stored grant count
+    // write_done crosses the die, so it only feeds the counter and the test waits a cycle for it
     assign gap = writes[bank] - write_target[bank];
-    assign reached[bank] = !gap[COUNT_BITS-1] | (write_done[bank] & (&gap));
+    assign reached[bank] = !gap[COUNT_BITS-1];
 
     always_ff @(posedge clk) begin
       if (reset_n) begin

@@ -28,7 +28,7 @@ module vrf_read_port
   output logic                                issue_half,
   input  logic [LANES*ELEMENT_BITS-1:0]       bank_read_data,
 
-  output logic                                read_pending,
+  output logic                                reads_issued,
   output logic                                read_waiting
 );
 
@@ -94,12 +94,12 @@ module vrf_read_port
 
   assign request_valid_next = (request_valid & !issue_request & !park) | accept;
   assign parked_valid_next = (parked_valid & !issue_parked) | park;
-  assign read_pending = request_valid_next | parked_valid_next;
   assign read_waiting = request_valid | parked_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
+      reads_issued <= 1'b0;
       request_valid <= 1'b0;
       request_reg <= '0;
       request_beat <= '0;
@@ -109,6 +109,9 @@ module vrf_read_port
       parked_beat <= '0;
     end else begin
       ready_q <= (read_enable | parked_valid_next) & !request_valid_next;
+      // no compress is ordered while a read waits
+      // this flop stays beside the hazard compare and drives cmd_ready directly, because the command queue is placed at the east edge
+      reads_issued <= !request_valid_next & !parked_valid_next;
       request_valid <= request_valid_next;
       parked_valid <= parked_valid_next;
       if (accept) begin

@@ -1039,8 +1039,10 @@
       // With the commands ahead of the beats, beats at edges 0, 1 and 2 and nothing
       // else in flight, bank x reads element x at edge 6 and element 16 + x, which
       // arrives at edge 6, at edge 8 after its write at 7, so A is written at edge 9
-      // and its done follows at 10. Bank x + 1 reads B's element at 8 and writes it
-      // at 9. Banks 0 to x write B's elements at edge 11, so B's done follows at 12.
+      // and its done follows two edges later, at 11 (the write count registers first,
+      // which gives the interface's write latency of 9). Bank x + 1 reads B's element
+      // at 8 and writes it at 9. Banks 0 to x write B's elements at edge 11, so B's
+      // done follows at 13.
       // The second pass sends A's second beat and B's beat one edge later, which
       // moves their arrival but not a single write or done.
       for (int pass = 0; pass < 2; pass++) begin
@@ -1062,10 +1064,10 @@
             $display("note: completion pass %0d bank %0d: beats not on consecutive edges, timing not checked", pass, x);
             continue;
           end
-          if (command_done_edge_of_tag[tag_a] != first_edge + 10 || command_done_edge_of_tag[tag_b] != first_edge + 12) begin
+          if (command_done_edge_of_tag[tag_a] != first_edge + 11 || command_done_edge_of_tag[tag_b] != first_edge + 13) begin
             model.fail($sformatf("bank %0d last: done of A at edge %0d and of B at %0d, expected %0d and %0d",
                                  x, command_done_edge_of_tag[tag_a] - first_edge, command_done_edge_of_tag[tag_b] - first_edge,
-                                 10, 12));
+                                 11, 13));
           end
         end
         read_back(8, 9);
