@@ -208,6 +208,9 @@ foreach chain $ordered_chains {
   set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   if {$scan_chain_shape eq "top" && $index < 15} {
     set previous_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    # The partition's segment keeps this net once the port moves to the chain's last flop. Under the
+    # port's name, write_verilog would join it to the port itself and short the top's part of the chain.
+    $previous_net rename "scan_partition_out_$index"
   }
   foreach flop $chain {
     set scan_input [$flop findITerm SI]
