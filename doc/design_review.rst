@@ -5,6 +5,7 @@ The design plan of Palisade-VRF was reviewed before design work began, by workin
 Rows R1 to R15 are the faults found then.
 Rows R16 to R20 come from a second review of the plan as amended, and their fixes added the source reads, the synchronised reset assertion and the per-bank completion tracking.
 Rows R21 to R35 come from a third review of the amended plan, made independently and from the requirements and the plan alone.
+Rows R36 and R37 are faults that the global routes of the placed levels showed.
 
 Every fix is in the current plan (Palisade-VRF design plan) or interface (Palisade-VRF interface).
 
@@ -38,17 +39,20 @@ The bench runs are those of ``make bench``, each a run of the top bench ``tb/pal
      - source reads, in-place compresses, and one-element compresses to bank 0 overlapping a dense compress
    * - ``cases``
      - the scripted cases in ``tests/cases/`` that ``tests/cases/index.txt`` lists
+   * - ``credits+completion+priority``
+     - a dense stream that stalls after exactly ``2 * WRITE_QUEUE_DEPTH + 2`` beats, the exact done edges when one bank writes the last element of a compress while the next bank writes a later one, and the write-first hold
 
-``make bench-depth DEPTH=8`` and ``make bench-depth DEPTH=24`` run the same eleven runs with the queue depth changed in a copy of the RTL.
+``make bench-depth DEPTH=8`` and ``make bench-depth DEPTH=24`` run the same twelve runs with the queue depth changed in a copy of the RTL.
 ``make model`` runs the Murphi models ``credit_protocol.m`` and ``rmw_sequencer.m``, and ``make sim-x`` runs the four-state simulation after reset.
 
-At commit 6024aa1 all eleven runs pass at a depth of 24 (``make bench`` and ``make bench-depth DEPTH=24``) and at a depth of 8 (``make bench-depth DEPTH=8``).
+At commit c79802f all twelve runs pass at a depth of 24 (``make bench``) and at a depth of 8 (``make bench-depth DEPTH=8``).
 Both Murphi models report no error, and ``make sim-x`` passes.
 Every run also checks the RTL's assertions, among them queue occupancy, credit range and the port schedule of every bank.
 
-In the status column, "passing" means that every test of the row is among these and passes.
+In the status column, "passing" means that every test and run of the row passes, the bench runs at the commit above and the flow runs as recorded in ``runs/``.
 "Rule" marks a row whose fix is a rule for the datapath that no test at the ports can check.
-"Planned" marks a row whose run needs a placed or routed top, a clock tree or a power analysis, none of which exists yet.
+"Planned" marks a row whose run needs a clock tree, a routed database or a power analysis, none of which exists yet.
+"Open" marks a row whose fix is not yet chosen or not yet measured.
 
 Findings
 --------
@@ -131,16 +135,16 @@ Findings
    * - R10
      - A 220 um compress partition centred in a 350 um die left top regions of 65 x 35 um at each end, against top channels of at most 12 um.
      - serious
-     - The compress partition spans the die less two edge channels (about 330 x 15 um), and the top's logic stands in channels (plan, Floorplan).
-     - floorplan check of channel widths on the placed top
-     - planned
+     - The compress partition spans the die less two edge channels (330 um wide), and the top's logic stands in channels (plan, Floorplan).
+     - the placed top (run r14), whose channels are at most 11.3 um wide, and the floorplan check of channel widths
+     - partly: the check's channel measurement reports 170.1 um at the south-west corner, where the south channel meets the strip west of bank group 0, which is a fault of the measurement and is open
    * - R11
      - Rotation by base sends up to 16 lanes of 33 bits across the centre line, 528 wires and about 570 with the selects, through a 15 um band that holds about 630 usable horizontal tracks before its local wiring.
      - serious
      - The crossing is split.
        Slots 8 to 15 reach the west banks inside the partition, and slots 0 to 7 reach the east banks through ``east_data``, fed by a top bus along the south channel (plan, Floorplan).
-     - global routes of ``vrf_compress`` and the top in ``runs/``, with the overflow at the centre line
-     - planned
+     - global routes of ``vrf_compress`` (run r13) and of the top (run r14), with the overflow at the centre line
+     - passing: 455 guides cross the compress partition's centre line against 738 usable tracks, and no cell within 10 um of it overflows at either level (the overflow inside the halves is R36)
    * - R12
      - The depth was a parameter of the bank partition, and the compress partition's counters were set apart from it.
        A bank group built with 12 entries against 16 credits accepts more elements than its queue holds, and the queue overflows.
@@ -153,20 +157,20 @@ Findings
      - minor
      - LVT and SLVT cells on the loop, within the 25% SLVT limit (plan, Levels).
      - placed timing of ``vrf_compress`` at the SS corner, in ``runs/``
-     - partly: the loop closes at placement in LVT and RVT (runs r04 and r05), not yet checked after clock tree and routing
+     - partly: the loop closes at placement in LVT and RVT (runs r04, r05 and r11), not yet checked after clock tree and routing
    * - R14
      - Choosing the depth to reach a cell count can add queue entries that no figure needs, and hold and scan buffers add some 12,700 cells after synthesis.
      - minor
      - No change of rule, because the depth is the design's sizing parameter within its accepted range.
        The placed count with scan is the one matched, and a remaining miss corrects the planned size instead of padding (plan, Levels).
      - cell counts at synthesis and after placement, in ``runs/``
-     - partly: the partitions' counts at depth 16 are in runs r02 to r05, and none at depth 24 yet
+     - passing: 90,869 placed cells at depth 24 (run r15), to which the plan's size is corrected
    * - R15
      - The bands added up to 176 um on a 175 um die, so the revision B edge fell 0.5 um inside the bank groups.
      - minor
-     - Bands of 12 + 15 + 6 + 130 + 12 = 175 um, with 1.5 um to spare above the bank groups in revision B (plan, Floorplan and Revision B).
-     - floorplan check of pin sides and of the revision B strip
-     - planned
+     - The die's height is the sum of the bands, and the north reserve is 6/94 of the die below it plus 1.5 um, so the cut stays 1.44 um above the bank groups (plan, Floorplan and Revision B).
+     - the placed top (run r14), whose bands add up to 11.88 + 18.63 + 5.94 + 134.19 + 12.42 = 183.06 um with a cut of 10.98 um, and the floorplan check of pin sides and of the revision B strip
+     - passing
    * - R16
      - Write completions were counted in command order over all banks.
        Twelve one-element compresses to v1 to v12, all landing in bank 0, are followed by a dense compress to v13.
@@ -241,7 +245,7 @@ Findings
        A dense compress's sixteenth RMW in a bank then reads at edge 51 and writes at edge 53, and the done comes at about edge 55, past the limit of 48.
      - serious
      - The write takes the edge after the read through the merge multiplexer whenever no read takes that edge, and only the kept half of the row is registered for the case in which a read does (plan, vrf_bank_group).
-     - ``workload`` (38 cycles), ``latency`` (8 cycles), ``read_phases``, and ``make model``
+     - ``workload`` (39 cycles), ``latency`` (9 cycles), ``read_phases``, and ``make model``
      - passing
    * - R26
      - With compress enable at 0, ``in_ready`` fell while an accepted command still waited for its beats, so that compress never completed.
@@ -269,21 +273,21 @@ Findings
        Measured behind an earlier dense compress, the same compress finishes 55 cycles after its first beat, and a bench could report either figure.
      - minor
      - The figure is measured on an idle unit, and a stream of dense compresses is given as a second figure, one done every 32 cycles (interface, Ordering, and plan, Sign-off).
-     - ``workload`` (38 and 32 cycles)
+     - ``workload`` (39 and 32 cycles)
      - passing
    * - R30
      - The top's register estimate of 2,800 flops left out the skid buffer output register at edge 1 (537 flops), and so understated the top's area in the south channel.
      - minor
      - The top's registers are recounted stage by stage, about 3,500 flops, and the channel areas follow (plan, Levels and Floorplan).
-     - the top's cell counts at synthesis and after placement, in ``runs/``
-     - planned
+     - the top's cell counts at synthesis and after placement (run r15)
+     - passing: 3,491 flops, 13,856 cells placed
    * - R31
      - Spread along the north edge, the AXI4-Lite pins stand over the bank groups, where the top has only vertical M7.
        Once revision B removes the north reserve, no horizontal layer is left to reach them.
      - minor
      - The pins stand within the x-span of the channel between bank groups 1 and 2 on M5 and M7, and revision B moves them only in y (plan, Floorplan and Revision B).
-     - floorplan check of pin sides on the placed top, and the pin comparison of the two revisions
-     - planned
+     - floorplan check of pin sides on the placed top (run r14), and the pin comparison of the two revisions
+     - partly: the pin sides pass on the placed top, and revision B has not been built
    * - R32
      - A register with a reset value behind a clock gate whose enable stays low during reset keeps its old value through the reset.
      - minor
@@ -308,3 +312,20 @@ Findings
      - The read returns the value from before the write (interface, AXI4-Lite).
      - ``misuse+counters``
      - passing
+   * - R36
+     - Each half of the crossbar wires every data bit of its sixteen lanes to the multiplexers of all eight of its banks, so any vertical cut inside a half is crossed by about 512 lane wires, while the plan's track budget counted only the centre line.
+       At 50% (330 x 18.63 um) the global route of ``vrf_compress`` leaves 2,239 overflowing cells inside the halves, most in the east half, and the worst setup slack falls from +40.1 ps as placed to -283 ps.
+       The same netlist at 42% routes with 96 overflowing cells and -11.3 ps.
+     - serious
+     - Open: a taller band, about 42% (a band of about 22 um), which is below the specification's 50%, or a crossbar that wires fewer lanes past each cut, such as a rotation in stages (plan, Floorplan).
+     - global route of ``vrf_compress`` (run r13)
+     - open
+   * - R37
+     - Two single-cycle paths crossed the die at the top's global route.
+       A waiting read's register was compared with every command's register and held ``cmd_ready`` low in the same cycle, from the read port near the centre to the command queue at the east edge (-792 ps).
+       Bank 0's ``write_done`` decided, through the all-bank completion test, the written state kept at the east edge (-425 ps).
+     - serious
+     - Commit c79802f: ``cmd_ready`` takes a register (``reads_issued``) that stands beside the read port's hazard compare, and the completion test uses only the registered write counts, so a done follows the last ``write_done`` by two edges (plan, Top and Resets).
+       The write latency becomes 9 cycles and the dense compress 39.
+     - global route of the top (run r14), to be measured again, and ``latency``, ``workload`` and ``credits+completion+priority`` for the new edges
+     - open: the bench passes at commit c79802f, and the top's global route has not been run on it

@@ -50,7 +50,8 @@ The block has full scan with 16 chains, ``scan_in[15:0]`` and ``scan_out[15:0]``
 Every clock gate is open while ``scan_en`` is high, so every register shifts.
 The reset pins do not disturb shifting, because every register takes its reset synchronously.
 The SRAMs are not isolated during shift, so their contents are undefined after a scan load.
-The chain lengths have not yet been measured, and the chain order stands in the delivered netlist.
+On the placed top, chains 0 to 11 hold about 1,765 flops each, chains 12 to 14 about 1,352 and chain 15 holds 83.
+The chain order stands in the delivered netlist.
 
 Datapath rules
 --------------
@@ -139,7 +140,8 @@ Revision B
 ----------
 
 Revision B gives up a strip of 6% of the die's height along the north edge for the load-store unit, whose change awaits that unit's floorplan approval.
-The die is about 350 x 175 um in the base revision and about 350 x 164.5 um in revision B.
+The die is 350 x 183.06 um in the base revision and 350 x 172.08 um in revision B.
+Both heights can still grow by about 3.5 um, because the compress band does not yet route at its planned height (Palisade-VRF design plan, Floorplan).
 Every south, east and west pin stays on its track, which the pin comparison shows.
 The AXI4-Lite pins move only in y, to the new north edge, and keep their x positions and layers, so the chip's AXI4-Lite wiring changes only in its length in y.
 Both revisions meet the same targets.

@@ -56,6 +56,9 @@ Cycle 0 is the edge that accepts a beat or a read request.
      - SRAM write edge, ``write_done`` register (bank group)
      -
    * - 8
+     - write count register (top)
+     -
+   * - 9
      - done register (top), ``done_valid``
      -
 
@@ -63,7 +66,7 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The pipeline gives the following figures against the specification's limits.
-The measured figures are those of ``make bench`` at commit 6024aa1, with ``WRITE_QUEUE_DEPTH`` at 24.
+The measured figures are those of ``make bench`` at commit c79802f, with ``WRITE_QUEUE_DEPTH`` at 24, and ``make bench-depth DEPTH=8`` gives the same four.
 
 .. list-table::
    :header-rows: 1
@@ -73,16 +76,16 @@ The measured figures are those of ``make bench`` at commit 6024aa1, with ``WRITE
      - Measured
      - Limit
    * - write latency, from the edge that accepts the beat of a one-beat compress to ``done_valid``
-     - 8 cycles
-     - 8 cycles
+     - 9 cycles
+     - 9 cycles
      - 10 cycles
    * - read latency, from the edge that accepts a read to ``rd_data_valid``
      - 5 cycles
      - 5 cycles
      - 6 cycles
    * - dense 256-element compress on an idle unit, from command acceptance to ``done_valid``
-     - 38 cycles
-     - 38 cycles
+     - 39 cycles
+     - 39 cycles
      - 48 cycles
    * - stream of dense compresses, cycles from one done to the next
      - 32 cycles
@@ -93,15 +96,14 @@ The measured figures are those of ``make bench`` at commit 6024aa1, with ``WRITE
      - not measured
      - below 8 cycles
 
-The write path keeps two cycles and the read path one for stages that placement may call for.
+Each path keeps one cycle for a stage that placement or routing may call for.
 
 A dense compress sends one element of every beat to each bank, 16 elements a bank in all, and each element holds the bank port for two edges.
 When the command is accepted no later than the first beat, a bank reads its first row at edge 6 and starts each later RMW at the edge after the previous write.
-The sixteenth RMW therefore reads at edge 36 and writes at edge 37, and ``done_valid`` follows at edge 38.
+The sixteenth RMW therefore reads at edge 36 and writes at edge 37, the top's write count takes its ``write_done`` at edge 38, and ``done_valid`` follows at edge 39.
 In a stream of dense compresses every bank port stays busy, so a done follows every 32 cycles.
 Beats arrive faster than the banks take elements, so the queues fill, and at small depths the grant holds the ingress back.
 The bank port still sets the time as long as no bank waits for an element, which the credit round trip ensures down to a depth of 8.
-The bench measures 38 cycles at a depth of 8 as well (``make bench-depth DEPTH=8``), so the figure holds across the accepted range of ``WRITE_QUEUE_DEPTH``.
 
 Partition interfaces
 --------------------
@@ -247,7 +249,9 @@ An equality test would not serve, because a bank can go on to write elements of 
 The counts are compared modulo 256.
 This is safe because a bank never has more than ``WRITE_QUEUE_DEPTH`` + 1 elements granted and not yet written, and the top asserts that its own difference, which also counts a write-done pulse on its way, stays within ``WRITE_QUEUE_DEPTH`` + 4 (28 at a depth of 24).
 Written commands therefore form a prefix of the queue.
-The done register takes a command at the edge after the last ``write_done`` that it waits for, and dones are offered in command order.
+The test uses only the registered write counts, never a ``write_done`` pulse of the same cycle, because ``write_done`` comes from bank groups as far as the west end of the die and the command queue stands at the east edge.
+A ``write_done`` set at edge 7 is therefore counted at edge 8, and the done register takes the command at edge 9, two edges after the last ``write_done`` that it waits for.
+Dones are offered in command order.
 The command leaves the queue when its done is taken.
 
 Read issue.
@@ -256,6 +260,8 @@ An ordinary read that must wait moves to a parking register when that is free, a
 A waiting ordinary read in the parking register is issued first.
 An ordinary read waits while any unwritten command in the queue has its register.
 A source read waits while any unwritten filled command has its register.
+The read port also keeps the register ``reads_issued``, set when neither the request register nor the parking register will hold a read after the edge, and ``cmd_ready`` is the AND of it with the command queue's own ready register.
+The register stands beside the read port's hazard compare, so only a registered bit crosses the die to the ``cmd_ready`` pin on the east edge.
 An issued read is loaded into the issue register, which drives ``rd_issue``, ``rd_row`` and ``rd_half`` to all four bank groups, at edge 1 for a read that does not wait.
 A three-stage delay line from the issue register marks the edge at which the response register takes ``rd_data``.
 
@@ -396,7 +402,7 @@ No register has an asynchronous reset, because no ASAP7 scan flop has one.
 The partitions receive the ``clk`` synchroniser output on their ``rst_n`` port and register it once before it fans out, so they enter and leave reset one edge after the top.
 A transfer accepted at the first edge that the interface allows after release reaches a partition at edge 2 of the pipeline, when the partitions are already out of reset.
 
-Every ready and valid output is the AND of its register and its domain's synchroniser output.
+Every ready and valid output is an AND of registers and its domain's synchroniser output.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +414,8 @@ Every ready and valid output is the AND of its register and its domain's synchro
    * - ``aclk``
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
 
-The AND gate is the only logic between the output register and the pin, and both of its inputs come from registers, so the path is timed within the port budget.
+The AND gate is the only logic between the registers and the pin, and every one of its inputs comes from a register, so the path is timed within the port budget.
+``cmd_ready`` has three inputs (the command queue's ready register, ``reads_issued`` and the synchroniser output), and every other output has two.
 The last transfer before a reset can complete at the edge at which the synchroniser output falls, and none completes after it until the reset ends.
 The ready registers reset to 0.
 A register that has a reset value and sits behind a clock gate has the reset in its gate's enable, so that a reset with no other activity still reaches it.
@@ -523,9 +530,8 @@ The chains of a partition are stitched in the flow, between the partition's scan
      - the top's ``aclk`` flops
      - ``aclk``
 
-At a depth of 16 the partitions' chains held 1,097 to 1,102 flops after placement (run r04), and a depth of 24 adds about 440 flops to each chain of a bank group.
-The top's ``clk`` flops (about 3,400) are spread over chains 0 to 14 to balance their lengths, and chain 15 holds about 100.
-The chain lengths at a depth of 24 have not yet been measured.
+At a depth of 24 the top's 3,408 ``clk`` flops are shared evenly over chains 0 to 14, 226 to 228 in each, and chain 15 holds the 83 ``aclk`` flops (run r14).
+A chain through a bank group then holds about 1,765 flops and one through the compress partition about 1,352, so the chains are not balanced.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``vrf_clock_gate``, with the cell's ``SE`` pin driven by ``scan_en``, so every gated register shifts.
 The gates are instantiated in the RTL and not inferred.
@@ -539,45 +545,49 @@ Levels
    * - Level
      - Instances
      - Content
-     - Cell estimate
-     - Synthesis at depth 16
+     - Synthesis
+     - Placed, with scan
      - Utilisation
    * - ``vrf_bank_group``
      - ``u_bank_group_0`` to ``u_bank_group_3`` (banks ``4k`` to ``4k + 3``)
      - four banks, their queues, RMW sequencers and read muxing, 4 SRAMs
-     - 20,000
-     - 10,818 (runs r02 and r04)
+     - 14,559
+     - 14,750
      - 53%
    * - ``vrf_compress``
      - ``u_compress``
      - prefix, index, crossbar and grant
-     - 19,000
-     - 16,089 (run r05)
+     - 16,074
+     - 18,013
      - 50%
    * - ``palisade_vrf``
      - top
      - ingress staging, read port, command and done, AXI4-Lite, resets
-     - 12,000 of its own
-     - 12,363 of its own
+     - 12,670 of its own
+     - 13,856 of its own
      - channels of at most 12 um
 
+The counts are those of ``WRITE_QUEUE_DEPTH`` at 24 (run r15), placed with scan, port buffers and repair buffers and without taps and end caps.
+The planned size is 4 x 14,750 + 18,013 + 13,856 = 90,869 placed cells.
 Utilisation is the area of standard cells and macros over the core area.
-The planned total is 4 x 20,000 + 19,000 + 12,000 = 111,000 placed cells, with scan.
 
 ``WRITE_QUEUE_DEPTH`` was planned at 16 and is accepted from 8 to 24.
 It is set once in ``vrf_pkg`` and never overridden at instantiation.
-Synthesis at a depth of 16 gave 4 x 10,818 + 16,089 + 12,363 = 71,724 cells, about 72,000 against the planned 111,000.
-The depth is therefore set to 24, the end of its accepted range nearest the planned size.
-The 128 queue entries that a depth of 24 adds (5,248 flops over the four bank groups) cannot make up a difference of some 39,000 cells, so the planned size is corrected from the placed cell counts, with scan, once the runs at a depth of 24 are recorded.
+The first estimate was 4 x 20,000 + 19,000 + 12,000 = 111,000 placed cells.
+Synthesis at a depth of 16 gave 71,724 cells, so the depth was set to 24, the end of its accepted range nearest that size.
+At 24 the levels place at 90,869 cells, 20,131 below the estimate, with no deeper queue allowed, so the planned size was corrected to the placed count.
 No logic is added or removed to reach a size.
+Most of the difference is in the bank group.
+Its estimate took 3,300 flops and 16,700 other cells, but a queue entry is a flop with little logic around it, and synthesis gives 4,613 flops and 9,946 other cells.
+Clock trees and hold buffers will add to the routed counts.
 
 Cells are mapped to LVT and RVT.
 SLVT is used only where a path needs it, the grant loop above all, and makes up at most 25% of the cells at each level.
+No level uses SLVT at placement (run r15).
 
-The floorplan below was derived from a register estimate of each level at a depth of 16, made from the pipeline and the port lists before synthesis.
-A bank group holds about 3,300 flops (3,293 after synthesis, run r02), of which 2,624 are queue entries (4 banks x 16 entries x 41 bits), and a depth of 24 adds 1,312 more.
-The compress partition holds about 3,300 (3,304 after synthesis, run r04): the two-entry input buffer, 24 lanes of the rank register, the bank output register and the counters.
-The top holds about 3,500, of which about 100 are on ``aclk``.
+At a depth of 24 a bank group holds 4,613 flops, of which 3,936 are queue entries (4 banks x 24 entries x 41 bits).
+The compress partition holds 3,374: the two-entry input buffer, 24 lanes of the rank register, the bank output register, whose flops are kept one for each output pin, and the counters.
+The top holds 3,491, of which 83 are on ``aclk``, in line with the estimate below, which was counted stage by stage before synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -607,8 +617,8 @@ The top holds about 3,500, of which about 100 are on ``aclk``.
 Floorplan
 ---------
 
-The die is about 350 x 175 um, which gives the 2:1 outline, and every top-level channel is at most 12 um wide.
-The bands run from bottom to top as follows.
+The die is 350 x 183.06 um, about 2:1, and every top-level channel is at most 12 um wide.
+The bands run from bottom to top as follows, with the partitions at their placed heights.
 
 .. list-table::
    :header-rows: 1
@@ -617,23 +627,25 @@ The bands run from bottom to top as follows.
      - Height
      - Content
    * - south channel
-     - about 12 um
+     - 11.88 um
      - top: ingress skid buffers and their output register, and read response registers, each slot's above its pins, and the eastward crossbar bus
    * - compress band
-     - about 15 um
-     - ``vrf_compress``, about 330 um wide, with edge channels of about 10 um, the east one holding the command queue and the done port
+     - 18.63 um
+     - ``vrf_compress``, 330 um wide, with edge channels of 10 um, the east one holding the command queue and the done port
    * - middle channel
-     - about 6 um
-     - top: read issue and its fanout, completion tracking, credit and done wiring
+     - 5.94 um
+     - top: read issue and its fanout, credit and done wiring, part of the completion logic
    * - bank row
-     - about 130 um
-     - four ``vrf_bank_group`` instances, about 80 um wide with 8 um channels, bank group ``k`` above slots ``4k`` to ``4k + 3``, and the AXI4-Lite block at the north end of the channel between bank groups 1 and 2
+     - 134.19 um
+     - four ``vrf_bank_group`` instances, 80 um wide with 8 um channels, bank group ``k`` above slots ``4k`` to ``4k + 3``, and the AXI4-Lite block at the north end of the channel between bank groups 1 and 2
    * - north reserve
-     - about 12 um
+     - 12.42 um
      - routing only, given up in revision B
 
-The heights add up to 12 + 15 + 6 + 130 + 12 = 175 um.
+The heights add up to 11.88 + 18.63 + 5.94 + 134.19 + 12.42 = 183.06 um.
+The channels are whole rows of 0.27 um, the partitions' heights are their outlines (see Sizes below), and the north reserve is sized under `Revision B`_.
 Across the bank row, 4 x 80 um of bank groups and three 8 um channels leave 3 um at each edge (350 um in all), and the compress band's 330 um leaves 10 um at each edge.
+No channel of the placed top is wider than 11.3 um (run r14).
 A slot's pins take 350 / 16, about 21.9 um, of the south edge, so four slots take 87.5 um, against 88 um for a bank group and a channel.
 Pin sides and the slot order are given in Palisade-VRF integration notes, Pins.
 
@@ -644,26 +656,44 @@ Over the bank groups the top has only M7, which runs vertically, so a pin placed
 Crossbar.
 The compress partition takes slot ``s`` at its south edge above slot ``s`` and delivers bank ``b`` at its north edge below bank ``b``, with no sideways jog.
 Rotation by base moves up to 16 lanes of 33 bits across the die's centre line, 528 wires, and the select and grant wires add some 40 more.
-A 15 um band holds about 630 usable horizontal tracks on M2, M4 and M6 after the power straps and the router's 25% derating, too few for that crossing and the partition's local wiring.
+A band of 15 um, the first estimate, holds about 630 usable horizontal tracks on M2, M4 and M6 after the power straps and the router's 25% derating, too few for that crossing and the partition's local wiring.
 The crossing is therefore split.
 Slots 8 to 15 reach the banks of the west half inside the partition (264 wires).
 Slots 0 to 7 reach the east half through the second set of inputs (``east_data``, ``east_mask``) on the east half of the partition's south edge, fed by a bus that the top runs east along the south channel from the ingress registers (264 wires, about half of that channel's usable tracks).
 The global routes of the compress partition and of the top must show no overflow at the centre line.
+In the compress partition 455 route guides cross the line against 738 usable tracks, and no global-route cell within 10 um of it overflows (run r13).
+The top has no overflow within 10 um of the line either (run r14).
 The read data of bank group ``k`` runs straight down on M7 over the compress partition, about 35 um, to the response registers.
+
+Inside each half the crossbar does not route at the specification's 50%.
+Each half selects, for each of its eight banks, one of sixteen lanes, so every data bit of every lane is wired to the multiplexers of all eight banks.
+Any vertical cut inside a half is therefore crossed by about 16 x 32 = 512 lane wires, while the track budget above counted only the crossing at the centre line.
+At 50% (330 x 18.63 um) the global route leaves 2,239 overflowing cells inside the halves, most of them in the east half, which also takes in the east copy of slots 0 to 7, and the worst setup slack falls from +40.1 ps as placed to -283 ps.
+The same netlist at 42%, a band of about 22 um, routes with 96 overflowing cells and -11.3 ps (run r13).
+The band therefore needs either about 42%, below the specification's 50%, or a crossbar that wires fewer lanes past each cut, such as a rotation in stages.
+The choice is open, and the flow keeps 50%.
+A band of about 22 um would raise the die by about 3.5 um, the north reserve included.
 
 Bank group.
 Every signal pin of a bank group is on its south edge, in bank order.
-The four SRAMs stand in two columns at the north end, each 16.72 um wide and 84 um tall, which leaves 46 um of a 130 um bank group below them.
+The four SRAMs stand in two columns at the north end, each 16.72 um wide and 84 um tall, which leaves about 50 um of the 134.19 um bank group below them.
 The west column is mirrored so that both columns' pins face a central channel of about 12 um, which holds the RMW logic and the hold buffers that the SRAM pins need.
 The queues sit between the SRAMs and the south edge.
 
 Top logic.
 The top's own cells sit in the channels.
-The skid buffers, their output register and the response registers (about 2,100 flops, 770 um²) take under a fifth of the south channel's 4,200 um².
-The completion counters and the grant counts stored with each command (about 770 flops) stand in the middle channel, where ``bank_valid`` and ``write_done`` pass, because the 10 x 15 um east edge channel could not hold them beside the command queue.
+The skid buffers, their output register and the response registers (about 2,100 flops, 770 um²) take under a fifth of the south channel's 4,160 um².
+The AXI4-Lite block is held by a placement region at the north end of the channel between bank groups 1 and 2, and command and done by one in the east edge channel and the east end of the middle channel.
+The completion logic has no region.
+Its all-bank decision closes in one cycle, and held in the middle channel, where ``bank_valid`` and ``write_done`` pass, it had to spread over the channel's whole length, so the decision crossed the die twice.
+It then missed by 215 ps as placed and by 1,085 ps after global route (run r14).
+Left to the placer it gathers in the east half, in the middle channel, the south channel and the channel between bank groups 2 and 3, and meets timing as placed.
 
 Sizes.
-The partition sizes are derived from the cell estimates and utilisations with the following ASAP7 figures: a cell row is 0.27 um high, ``fakeram_256x64`` is 16.72 x 42.0 um (702.2 um²), a scan flop (``SDFHx1_ASAP7_75t_R``) is 0.365 um², and other cells are taken at 0.08 um² on average, between a NAND2 (0.058 um²) and an AO22 (0.131 um²).
+The first sizes, 80 x 130 um for a bank group and 330 x 15 um for the compress partition, were derived from the cell estimates.
+The floorplan script now sizes each partition's core from its synthesised netlist: the cell area with every flop as its scan twin, the macros at their LEF size, one ``BUFx4_ASAP7_75t_L`` (0.102 um²) for each signal port, the taps and end caps, and an allowance for repair buffers measured on the level's last placement (1.3% of the cell area for the bank group and 3.1% for the compress partition).
+The height is rounded to a whole row of 0.27 um, and the outline adds 0.54 um at each side.
+The widths are fixed by the slot pitch and the die.
 
 .. list-table::
    :header-rows: 1
@@ -671,60 +701,43 @@ The partition sizes are derived from the cell estimates and utilisations with th
    * - Item
      - ``vrf_bank_group``
      - ``vrf_compress``
-     - top, own cells
-   * - cells, of which flops
-     - 20,000, 3,300
-     - 19,000, 3,300
-     - 12,000, 3,500
-   * - flop area
-     - 1,203 um²
-     - 1,203 um²
-     - 1,278 um²
-   * - other cell area
-     - 1,336 um²
-     - 1,256 um²
-     - 680 um²
-   * - SRAM area
-     - 2,809 um²
+   * - cells placed, of which flops
+     - 14,750, 4,613
+     - 18,013, 3,374
+   * - standard cell area as placed
+     - 2,760.2 um²
+     - 2,888.5 um²
+   * - SRAM area (4 x 16.72 x 42.0 um)
+     - 2,809.0 um²
      - none
-     - none
-   * - total
-     - 5,348 um²
-     - 2,459 um²
-     - 1,958 um²
-   * - core area at the utilisation
-     - 10,090 um² at 53%
-     - 4,918 um² at 50%
-     - none
-   * - size at that area
-     - 80 x 126.4 um (468 rows)
-     - 330 x 14.9 um (55 to 56 rows)
-     - channels
-   * - planned size and its utilisation
-     - 80 x 130 um, 51.4%
-     - 330 x 15 um, 49.7%
-     - channels
+   * - core
+     - 78.92 x 133.11 um
+     - 328.92 x 17.55 um
+   * - utilisation as placed
+     - 53.0%
+     - 50.0%
+   * - outline
+     - 80 x 134.19 um
+     - 330 x 18.63 um
 
-The planned sizes lie within the estimate's error.
-With other cells at 0.06 to 0.10 um² the bank group would need 118 to 134 um of height at 53%, and the compress band 13.0 to 16.8 um at 50%.
-The widths are fixed by the slot pitch and the die, so the placed runs set the heights.
-At a depth of 16 the placed bank group needed 113.4 um and the compress partition 17.0 um (run r04), and the bands keep their planned heights until the placed runs at a depth of 24 set them.
-The compress band must also keep enough tracks for the crossing, so it does not shrink below the height that its global route needs.
-The top's own cells take about 19% of the 10,500 um² of channels outside the north reserve.
-The die is 61,250 um², of which the partitions take 46,550 um².
+The figures are those of run r11, with the compress partition's output registers of run r12.
+The bank group is taller than the first estimate because a depth of 24 adds 1,320 flops to it, and the compress partition mostly because placement adds a buffer at each of its 1,508 ports.
+The die is 64,071 um², of which the partitions take 49,089 um².
+The top's own cells (2,421 um² as placed) take about 23% of the 10,640 um² of channels outside the north reserve.
 
 Revision B
 ----------
 
-Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour, 10.5 um at 175 um, which leaves a die of 350 x 164.5 um.
-The north reserve absorbs the strip with 1.5 um to spare.
-For any bank row height ``h``, the reserve must be at least 6/94 of the 33 um + ``h`` below it, which is 10.4 um for ``h`` = 130 um.
+Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour, 10.98 um of 183.06 um, which leaves a die of 350 x 172.08 um.
+The north reserve is sized as 6/94 of the die below it plus 1.5 um, rounded up to a whole row.
+The 170.64 um below it give 10.89 + 1.5 um, which rounds up to 12.42 um, so the strip stays inside the reserve with 1.44 um to spare.
+The reserve has no rows and holds routing only.
 
 The bank groups, the compress partition, the AXI4-Lite block and every south, west and east pin stay where they are.
 Only the AXI4-Lite pins move, and only in y, to the new north edge, with their x positions and layers kept.
-Every west and east pin lies below 90% of the die height (157.5 um), so the cut never reaches them.
+Every west and east pin lies below 90% of the die height (164.75 um), so the cut never reaches them.
 The bank partition keeps its signed-off database.
-The compress partition may be reshaped at the same utilisation, and at the planned sizes it needs no reshaping.
+The compress partition may be reshaped at the same utilisation, and at its placed size it needs no reshaping.
 Every target holds for both revisions, and the hand-off includes a pin comparison showing the south, east and west edges unchanged.
 
 Power grid
