@@ -5,8 +5,9 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/config/${level}_backend.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+
+# scan enable, cut as in the earlier stages
 set_false_path -from [get_ports scan_en]
-set routed_dir $level_dir
 set level_dir $level_dir/eco
 file mkdir $level_dir
 

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/config/${level}_backend.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+
+# scan enable, cut as in the earlier stages
 set_false_path -from [get_ports scan_en]
 
 # fill

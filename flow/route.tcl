@@ -38,6 +38,11 @@ global_connect
 estimate_parasitics -global_routing
 report_stage 7_grt
 report_clock_arrival 7_grt
+
+# global_route stops with an error on overflow, since congestion is not allowed here
+set channel [open $level_dir/7_grt.metrics a]
+puts $channel "overflow_gcells 0"
+close $channel
 set setup_wns [sta::worst_slack -max -scene slow]
 if {$setup_wns < $route_setup_floor_ps} {
   write_db $level_dir/7_grt_failed.odb

@@ -68,6 +68,27 @@ With 25 ps of hold margin, repair stopped at the buffer limit:
 
 Almost every endpoint was a scan-in pin, fed straight from the previous flop's QN.
 With the HB delay cells allowed for hold repair and 10 ps of margin it inserted 5,675 buffers (7.2% of cell area), and placement utilisation went from 53.0% to 58.6%.
+The margin sets the count, because most scan-in paths miss it by a few picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin
+     - Endpoints below it
+     - Hold buffers
+     - Cell area added
+   * - 10 ps
+     - 4,614
+     - 5,675
+     - 7.2%
+   * - 0 ps
+     - 1,298
+     - 2,002
+     - 2.5%
+
+The chains are stitched by location before the tree, so neighbours in a chain often sit on different leaves.
+Stitching them again after the tree, leaf by leaf in order of arrival, would remove most of these paths.
+The stage now repairs hold without margin, and the route stage with 5 ps (r07).
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +117,8 @@ With the HB delay cells allowed for hold repair and 10 ps of margin it inserted 
    * - utilisation
      - 58.6%
      - 58.7%
+
+The figures in the table are those of the run with 10 ps of margin, which went on to detailed routing (r07).
 
 Compress partition
 ------------------

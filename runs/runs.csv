@@ -31,3 +31,7 @@ r14,palisade_vrf,5_grt (completion region; M7 open),-1085.0,-127052.2,2.7,10,,24
 r14,palisade_vrf,4_place (command region at the centre of the middle channel),-261.3,-10470.7,2.2,,,2436.4,13853,86.8,0.0
 r14,palisade_vrf,4_place,65.2,0.0,2.2,,,2421.4,13856,86.8,0.0
 r14,palisade_vrf,5_grt,-791.7,-18531.4,2.5,870,,2421.4,13856,86.8,0.0
+r06,vrf_bank_group,6_cts,21.5,0.0,6.2,,,3347.3,21347,58.6,0.0
+r06,vrf_bank_group,7_grt,24.8,0.0,9.7,0,,3356.1,21466,58.7,0.0
+r07,vrf_bank_group,6_cts (hold margin 0),21.5,0.0,-4.6,,,3079.5,17674,56.1,0.0
+r07,vrf_bank_group,7_grt (hold margin 0),24.7,0.0,0.0,0,,3099.2,17942,56.3,0.0

@@ -6,12 +6,13 @@ set clock_insertion_tolerance_ps 15.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # timing repair
-# Hold is repaired with margin at both corners, because the SRAM inputs need about 50 ps of hold
-# and flat timing at the top reads a few picoseconds worse than the partition alone.
+# Nearly every scan-in path misses a hold margin by a few picoseconds, so a margin at the tree stage
+# costs thousands of buffers (5,675 at 10 ps against 2,002 at none). Hold is closed there without
+# one and given 5 ps at global route, and the ECO round repairs what sign-off's parasitics show.
 set setup_margin_ps 20.0
-set hold_margin_ps 10.0
+set hold_margin_ps 0.0
 set route_setup_margin_ps 5.0
-set route_hold_margin_ps 10.0
+set route_hold_margin_ps 5.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 50
 
@@ -23,6 +24,10 @@ set route_layer_adjustment 0.25
 set route_iterations 64
 
 # fill
-# Fill goes in after detailed routing, so it uses plain filler cells. The decap cells carry M1
-# shapes of their own, which could break spacing to the routed wires.
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill goes in after detailed routing, so it is plain filler cells, because the decap cells carry M1
+# shapes of their own that could break spacing to the routed wires. A gap takes the threshold
+# voltage of its neighbours, so every flavour is listed.
+set fill_masters {}
+foreach flavour {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -1,0 +1,103 @@
+# back end of the partitions: clock tree, routing, fill, GDS, views and ECO
+# Stages rerun on content, as in the flow's own rules. This file is read before mk/flow.mk, so the
+# names that its rules expand at once are set here too.
+
+FLOW_BUILD ?= build
+FLOW_THREADS ?= 4
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+BACKEND_PARTITIONS := vrf_bank_group vrf_compress
+BACKEND_CORNERS := slow typical fast
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: partitions-backend \
+	$(foreach level,$(BACKEND_PARTITIONS),$(addprefix $(level)-,cts route final gds views eco eco-gds))
+
+backend_session = flow/stage.tcl flow/load.tcl flow/platform.tcl flow/report.tcl flow/clock_report.tcl \
+	flow/config/$(1).tcl flow/config/$(1)_backend.tcl flow/config/backend.tcl flow/constraints/$(1)_func.sdc
+
+backend_env = LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow \
+	FLOW_THREADS=$(FLOW_THREADS) SDC_FILE=flow/constraints/$(1)_func.sdc
+
+# one OpenROAD session; its log is kept and its tail shown when it fails
+define backend_openroad
+	@echo "$(1): $(2)"
+	@$(call backend_env,$(1)) $(3) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -no_splash flow/stage.tcl \
+		> $(FLOW_BUILD)/$(1)/$(2)$(4).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/$(2)$(4).log; exit 1; }
+endef
+
+# GDS of a DEF, with the platform's layer map and every cell kept as an instance of its library layout
+define backend_gds
+	@echo "$(1): gds $(3)"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(2) -rd out_file=$(3) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+			asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)" \
+		-rd gds_files="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+			asap7sc7p5t_28_SL_220121a.gds)" \
+		-rd allow_empty="fakeram.*" > $(3:.gds=_gds.log) 2>&1 \
+		|| { tail -20 $(3:.gds=_gds.log); exit 1; }
+endef
+
+define backend_level_rules
+
+$(FLOW_BUILD)/$(1)/6_cts.hash: $(FLOW_BUILD)/$(1)/5_grt.odb flow/cts.tcl $(call backend_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/6_cts.hash
+	$$(call backend_openroad,$(1),cts)
+	@head -4 $(FLOW_BUILD)/$(1)/6_cts.rpt
+	@cat $(FLOW_BUILD)/$(1)/6_cts.clock.rpt
+
+$(FLOW_BUILD)/$(1)/7_route.hash: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call backend_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.hash
+	$$(call backend_openroad,$(1),route)
+	@head -4 $(FLOW_BUILD)/$(1)/7_grt.rpt
+	@grep -E "^router markers" $(FLOW_BUILD)/$(1)/route.log
+
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/7_route.odb flow/finish.tcl $(call backend_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.hash
+	$$(call backend_openroad,$(1),finish)
+	@head -4 $(FLOW_BUILD)/$(1)/final.rpt
+	@cat $(FLOW_BUILD)/$(1)/final.clock.rpt
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/gds.py
+	$$(call backend_gds,$(1),$(FLOW_BUILD)/$(1)/final.def,$(FLOW_BUILD)/$(1)/final.gds)
+
+$(foreach corner,$(BACKEND_CORNERS),
+$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef flow/views.tcl
+	$$(call backend_openroad,$(1),views,VIEW_CORNER=$(corner),_$(corner))
+)
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib
+
+# ECO round on the routed database, with the parasitics of the last whole sign-off run
+$(FLOW_BUILD)/$(1)/eco/final.odb $(FLOW_BUILD)/$(1)/eco/final.def &: $(FLOW_BUILD)/$(1)/final.odb flow/eco.tcl \
+		$(call backend_session,$(1))
+	@mkdir -p $(FLOW_BUILD)/$(1)/eco
+	$$(call backend_openroad,$(1),eco,SIGNOFF_DIR=$(FLOW_BUILD)/signoff_full/$(1))
+	@head -4 $(FLOW_BUILD)/$(1)/eco/final.rpt
+
+$(FLOW_BUILD)/$(1)/eco/final.gds: $(FLOW_BUILD)/$(1)/eco/final.def flow/gds.py
+	$$(call backend_gds,$(1),$(FLOW_BUILD)/$(1)/eco/final.def,$(FLOW_BUILD)/$(1)/eco/final.gds)
+
+$(1)-cts: $(FLOW_BUILD)/$(1)/6_cts.odb
+$(1)-route: $(FLOW_BUILD)/$(1)/7_route.odb
+$(1)-final: $(FLOW_BUILD)/$(1)/final.odb
+$(1)-gds: $(FLOW_BUILD)/$(1)/final.gds
+$(1)-views: $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib) $(FLOW_BUILD)/$(1)/views/$(1).lef
+$(1)-eco: $(FLOW_BUILD)/$(1)/eco/final.odb
+$(1)-eco-gds: $(FLOW_BUILD)/$(1)/eco/final.gds
+
+endef
+
+$(foreach level,$(BACKEND_PARTITIONS),$(eval $(call backend_level_rules,$(level))))
+
+# the two partitions side by side, FLOW_THREADS each
+partitions-backend:
+	$(MAKE) -j2 $(addsuffix -gds,$(BACKEND_PARTITIONS))
+	$(MAKE) -j2 $(addsuffix -views,$(BACKEND_PARTITIONS))
