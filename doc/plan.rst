@@ -261,7 +261,7 @@ A waiting ordinary read in the parking register is issued first.
 An ordinary read waits while any unwritten command in the queue has its register.
 A source read waits while any unwritten filled command has its register.
 The read port also keeps the register ``reads_issued``, set when neither the request register nor the parking register will hold a read after the edge, and ``cmd_ready`` is the AND of it with the command queue's own ready register.
-The register stands beside the read port's hazard compare, so only a registered bit crosses the die to the ``cmd_ready`` pin on the east edge.
+The register is placed with the command logic at the east edge, beside the ``cmd_ready`` pin, so the wire across the die ends at a register rather than at the pin.
 An issued read is loaded into the issue register, which drives ``rd_issue``, ``rd_row`` and ``rd_half`` to all four bank groups, at edge 1 for a read that does not wait.
 A three-stage delay line from the issue register marks the edge at which the response register takes ``rd_data``.
 
@@ -683,7 +683,9 @@ The queues sit between the SRAMs and the south edge.
 Top logic.
 The top's own cells sit in the channels.
 The skid buffers, their output register and the response registers (about 2,100 flops, 770 um²) take under a fifth of the south channel's 4,160 um².
-The AXI4-Lite block is held by a placement region at the north end of the channel between bank groups 1 and 2, and command and done by one in the east edge channel and the east end of the middle channel.
+The AXI4-Lite block is held by a placement region at the north end of the channel between bank groups 1 and 2, and command and done, with the register that drives ``cmd_ready``, by one in the east edge channel and the east end of the middle channel.
+The event counters have a region of their own at the south end of the channel between bank groups 1 and 2, near the events that they count, since their read by the AXI4-Lite block is a full-period crossing.
+The ``clk`` reset synchroniser stands in the middle channel about 75 um from the east pins, because its output gates every ready and valid output and the east edge has the smaller budget.
 The completion logic has no region.
 Its all-bank decision closes in one cycle, and held in the middle channel, where ``bank_valid`` and ``write_done`` pass, it had to spread over the channel's whole length, so the decision crossed the die twice.
 It then missed by 215 ps as placed and by 1,085 ps after global route (run r14).

@@ -110,7 +110,7 @@ module vrf_read_port
     end else begin
       ready_q <= (read_enable | parked_valid_next) & !request_valid_next;
       // no compress is ordered while a read waits
-      // this flop stays beside the hazard compare and drives cmd_ready directly, because the command queue is placed at the east edge
+      // this flop is placed with the command logic at the east edge, beside the cmd_ready pin
       reads_issued <= !request_valid_next & !parked_valid_next;
       request_valid <= request_valid_next;
       parked_valid <= parked_valid_next;

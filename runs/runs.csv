@@ -35,3 +35,9 @@ r06,vrf_bank_group,6_cts,21.5,0.0,6.2,,,3347.3,21347,58.6,0.0
 r06,vrf_bank_group,7_grt,24.8,0.0,9.7,0,,3356.1,21466,58.7,0.0
 r07,vrf_bank_group,6_cts (hold margin 0),21.5,0.0,-4.6,,,3079.5,17674,56.1,0.0
 r07,vrf_bank_group,7_grt (hold margin 0),24.7,0.0,0.0,0,,3099.2,17942,56.3,0.0
+r16,palisade_vrf,4_place (before),48.1,0.0,2.2,,,2365.6,13187,86.7,0.0
+r16,palisade_vrf,5_grt (before),-319.2,-5082.9,2.5,795,,2365.6,13187,86.7,0.0
+r16,palisade_vrf,4_place (reset distribution registers),65.8,0.0,2.2,,,2367.6,13196,86.7,0.0
+r16,palisade_vrf,5_grt (reset distribution registers),-273.8,-22588.5,2.5,584,,2367.6,13196,86.7,0.0
+r16,palisade_vrf,4_place,47.3,0.0,2.2,,,2379.9,13343,86.7,0.0
+r16,palisade_vrf,5_grt,-209.2,-6269.8,2.6,1104,,2379.9,13343,86.7,0.0

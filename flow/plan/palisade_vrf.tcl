@@ -40,12 +40,23 @@ puts [format "bands: south %.2f, compress %.2f, middle %.2f, bank row %.2f, nort
 # top logic in the channels
 # A block of the top's own logic is kept in its channel by a region that the placer observes through
 # its group. The AXI4-Lite block stands at the north end of the channel between bank groups 1 and 2,
-# under its pins, with the rows above it left to the port buffers, which join no group. Command and
-# done stand in the east edge channel and the end of the middle channel, beside their pins. The skid
-# buffers and response registers need no region, since their pins hold them in the south channel
-# above their slots. Completion counting has none either: its all-bank decision closes in one cycle,
-# and spread along the middle channel it missed by 215 ps as placed. Registers are found by name, and
-# the unnamed logic that serves only one block joins it.
+# under its pins, with the rows above it left to the port buffers, which join no group. The event
+# counters stand at the south end of the same channel, near the ingress, the read port and the
+# compress partition whose events they count. Their reads by the AXI4-Lite block are a timed crossing
+# to aclk with a whole clk period, but the 192 wires would otherwise draw them north, away from their
+# event registers. Command and done stand in the east edge channel and the end of the middle channel,
+# beside their pins, and the read port's reads_issued register joins them, so that the register's
+# input crosses the die and not its path to the cmd_ready pin. The skid buffers and response
+# registers need no region, since their pins hold them in the south channel above their slots.
+# Completion counting has none either: its all-bank decision closes in one cycle, and spread along
+# the middle channel it missed by 215 ps as placed. Registers are found by name, and the unnamed
+# logic that serves only one block joins it.
+#
+# The clk reset synchroniser gates the ready and valid outputs on the south and east edges directly,
+# since its output must reach them at the same edge as the domain's reset. Both of its flops stand
+# in the middle channel between the south control pins and the east pins, nearer the east pins,
+# whose output budget is the smaller (x = 270 um, about 75 um from the east pins and 125 um from
+# the south control pins).
 proc instance_box {name} {
   global block units
   set box [[$block findInst $name] getBBox]
@@ -57,13 +68,21 @@ lassign [instance_box u_bank_group_1] - - axi_channel_low -
 lassign [instance_box u_bank_group_2] axi_channel_high - - -
 set middle_high [expr {$bank_row_y - $macro_halo}]
 set east_low [expr {$compress_x1 + $macro_halo}]
+set counters_height 40.0
+set reset_x 270.0
 set top_regions [list \
   axi [list [expr {$axi_channel_low + $macro_halo}] [expr {$bank_row_top - $axi_port_rows - $axi_block_height}] \
     [expr {$axi_channel_high - $macro_halo}] [expr {$bank_row_top - $axi_port_rows}]] \
     {^u_axi_(registers|reset_sync)\.} {s_axi_*} \
   command [list $east_low $compress_y0 [expr {$die_width - $core_margin}] $middle_high] \
-    {^u_command_queue\.(entry|beats|element_count|done|paired|retired|taken|head|tail|occupancy|pair_pointer|ready_q|outstanding)} \
-    {cmd_* done_*}]
+    {^u_command_queue\.(entry|beats|element_count|done|paired|retired|taken|head|tail|occupancy|pair_pointer|ready_q|outstanding)
+      ^u_read_port\.reads_issued_reg$} \
+    {cmd_* done_*} \
+  counters [list [expr {$axi_channel_low + $macro_halo}] $bank_row_y \
+    [expr {$axi_channel_high - $macro_halo}] [expr {$bank_row_y + $counters_height}]] \
+    {^u_event_counters\.} {} \
+  reset [list [expr {$reset_x - 4.0}] [expr {$compress_y1 + $macro_halo}] [expr {$reset_x + 4.0}] $middle_high] \
+    {^u_reset_sync\.} {}]
 
 # A logic cell joins a block when all that its output drives is in the block or at the block's ports,
 # or when all that drives its inputs is, repeated until no more join.
