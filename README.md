@@ -11,7 +11,7 @@ The picture shows the placed top, with the four bank groups above the compress p
 ## Targets and results
 
 The bench figures come from `make bench` at commit c79802f, and `make bench-depth DEPTH=8` gives the same.
-The layout figures come from the runs recorded in `runs/` at commit 38ece1f, whose RTL predates c79802f.
+The layout figures come from the runs recorded in `runs/`: the partitions at commit 38ece1f, and the top after global route at commit b47bcf2 (r16), on the RTL of c79802f.
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and are given for bank group / compress partition / top.
 
 | Target | Limit | Measured | Run | Commit |
@@ -26,12 +26,12 @@ Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40
 | SLVT cells at each level | at most 25% | 0% at every level | r15, `make check-vt` | 38ece1f |
 | placed cells, all levels | 90,869, the plan's size corrected from 111,000 | 90,869 | r15 | 38ece1f |
 | setup at placement | 0 ps or more | +59.9 / +40.1 / +65.2 ps | r11, r14 | 38ece1f |
-| setup after global route | 0 ps or more | +57.9 / -283 / -792 ps | r11, r13, r14 | 38ece1f |
+| setup after global route | 0 ps or more | +57.9 / -283 / -209.2 ps | r11, r13, r16 | 38ece1f, b47bcf2 |
 | hold at SS and FF | no violation | not yet repaired | | |
 | static IR drop | 1% for each partition and 1% for the top | not yet measured | | |
 | `signoff` at every level, both revisions | SIGNOFF PASS | not yet run | | |
 
-After global route the top fails on two single-cycle paths across the die (-792 ps and -425 ps), which commit c79802f takes off the cycle, and the top has not been routed again since.
+After global route the top missed by 792 ps on two single-cycle paths across the die, which commit c79802f takes off the cycle, and by placement regions for the registers that drive its east outputs and its event counters (b47bcf2) it now misses by 209.2 ps on the single-cycle completion test over all sixteen banks, which needs a pipeline stage in the RTL.
 The compress partition's -283 ps comes from overflow inside its crossbar halves at 50%, and the same netlist routes at 42% (Palisade-VRF design review, R36).
 
 ## Status
@@ -39,7 +39,9 @@ The compress partition's -283 ps comes from overflow inside its crossbar halves 
 Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL, and the self-checking testbench, with coverage and mutants passing at every level.
 Every level is placed and globally routed, and CI passes.
 
-Open: routing of the compress band at 50%, the top's timing after global route at commit c79802f, clock trees, detailed routing, GDS, sign-off and revision B.
+Open: routing of the compress band at 50%, the top's completion test after global route, detailed routing (the bank group's first detailed route was stopped after two passes with 687 violations, r07), GDS, sign-off and revision B.
+Clock trees are built for the partitions only (r06).
+`make signoff` is written but has not yet been run end to end.
 Nothing is signed off, at any level or in either revision, and the misses that are allowed to land stand in `signoff/pending` with their figures.
 
 ## Build and test
