@@ -325,7 +325,8 @@ Findings
        A waiting read's register was compared with every command's register and held ``cmd_ready`` low in the same cycle, from the read port near the centre to the command queue at the east edge (-792 ps).
        Bank 0's ``write_done`` decided, through the all-bank completion test, the written state kept at the east edge (-425 ps).
      - serious
-     - Commit c79802f: ``cmd_ready`` takes a register (``reads_issued``) that stands beside the read port's hazard compare, and the completion test uses only the registered write counts, so a done follows the last ``write_done`` by two edges (plan, Top and Resets).
+     - Commit c79802f: ``cmd_ready`` takes a register (``reads_issued``), placed with the command logic at the east edge, and the completion test uses only the registered write counts, so a done follows the last ``write_done`` by two edges (plan, Top and Resets).
        The write latency becomes 9 cycles and the dense compress 39.
-     - global route of the top (run r14), to be measured again, and ``latency``, ``workload`` and ``credits+completion+priority`` for the new edges
-     - open: the bench passes at commit c79802f, and the top's global route has not been run on it
+       The completion test still decides over all sixteen banks in one cycle, and needs a pipeline stage.
+     - global route of the top (runs r14, r16), and ``latency``, ``workload`` and ``credits+completion+priority`` for the new edges
+     - partly: the bench passes, the ``cmd_ready`` path has +80.8 ps after global route (r16), and the completion test misses by 209.2 ps
