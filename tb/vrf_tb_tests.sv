@@ -56,17 +56,17 @@
     // latency: one-beat compresses and reads, each alone
     task automatic test_latency();
       logic [15:0] masks[6] = '{16'h0001, 16'h8000, 16'hFFFF, 16'h00F0, 16'h1248, 16'h0000};
-      int lead;
+      int beat_delay;
       int tag;
       reset_all();
       fill(0, 1);
 
       // write path without contention, command before or with the beat
       for (int i = 0; i < 6; i++) begin
-        for (int lead_index = 0; lead_index < 3; lead_index++) begin
-          lead = lead_index == 0 ? 0 : (lead_index == 1 ? 1 : 4);
+        for (int delay_index = 0; delay_index < 3; delay_index++) begin
+          beat_delay = delay_index == 0 ? 0 : (delay_index == 1 ? 1 : 4);
           void'(push_command(5'(2 + i), 5'd1, edge_count + 2, MARK_WRITE_LATENCY));
-          push_beat(5'(2 + i), masks[i], random_data(), edge_count + 2 + lead);
+          push_beat(5'(2 + i), masks[i], random_data(), edge_count + 2 + beat_delay);
           wait_idle();
           wait_cycles(4);
         end
