@@ -27,6 +27,7 @@
     "files": [
       "rtl/vrf_sync.sv",
       "rtl/vrf_compress_grant.sv",
+      "rtl/vrf_compress_gather.sv",
       "rtl/vrf_compress_half.sv",
       "rtl/vrf_compress_lanes.sv",
       "rtl/vrf_compress.sv",

@@ -4,6 +4,7 @@
     "rtl/vrf_pkg.sv",
     "rtl/vrf_clock_gate.sv",
     "rtl/vrf_compress_grant.sv",
+    "rtl/vrf_compress_gather.sv",
     "rtl/vrf_compress_half.sv",
     "rtl/vrf_compress_lanes.sv",
     "rtl/vrf_compress.sv"

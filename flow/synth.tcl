@@ -23,8 +23,14 @@ set slang_args [list --top $design -D SYNTHESIS --ignore-assertions]
 foreach module $partition_blackboxes {
   lappend slang_args --blackboxed-module $module
 }
+# Modules marked keep_hierarchy (the crossbar's chain steps) are mapped on their own, so that their
+# structure follows the floorplan, and are flattened after mapping.
+if {[info exists kept_hierarchy] && $kept_hierarchy} {
+  lappend slang_args --best-effort-hierarchy
+}
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
+flatten
 
 # registers kept apart
 # Registers that hold equal bits for several banks (the row and half of each bank's output) would be
@@ -72,6 +78,8 @@ foreach lib $mapping_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints -D $abc_delay_ps
 
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

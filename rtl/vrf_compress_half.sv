@@ -87,19 +87,112 @@ module vrf_compress_half
   assign element_high = base[7:4];
   assign element_high_next = base[7:4] + 4'd1;
 
+  // lanes by position
+  // Lane l of the half stands at position l mod 8 along the band. In the west half, lanes 8 to 15
+  // come from the east half and are gathered at the centre, as the remote term. In the east half,
+  // its own lanes 8 to 15 and the copy of lanes 0 to 7 share the positions.
+  localparam bit REMOTE_UPPER = (FIRST_BANK == 0);
+  localparam int POSITION_LANES = REMOTE_UPPER ? 1 : 2;
+
+  logic [BANKS/2-1:0][POSITION_LANES*ELEMENT_BITS-1:0] position_data;
+
+  for (genvar k = 0; k < BANKS / 2; k++) begin : g_position
+    if (REMOTE_UPPER) begin : g_one
+      assign position_data[k] = lane_data[k*ELEMENT_BITS+:ELEMENT_BITS];
+    end else begin : g_two
+      assign position_data[k] = {lane_data[(k+8)*ELEMENT_BITS+:ELEMENT_BITS], lane_data[k*ELEMENT_BITS+:ELEMENT_BITS]};
+    end
+  end
+
   for (genvar j = 0; j < BANKS / 2; j++) begin : g_bank
     localparam logic [3:0] BANK = 4'(FIRST_BANK + j);
 
-    logic [LANES-1:0]        select;
-    logic [ELEMENT_BITS-1:0] data;
-    logic [3:0]              number_high;
+    logic [LANES-1:0]                          select;
+    logic [BANKS/2-1:0][POSITION_LANES-1:0]    position_select;
+    logic [ELEMENT_BITS-1:0]                   remote;
+    logic [ELEMENT_BITS-1:0]                   data;
+    logic [3:0]                                number_high;
 
     always_comb begin
-      data = '0;
       for (int l = 0; l < LANES; l++) begin
         select[l] = lane_active[l] & (lane_bank[l] == BANK);
-        data = data | ({ELEMENT_BITS{select[l]}} & lane_data[l*ELEMENT_BITS+:ELEMENT_BITS]);
       end
+      remote = '0;
+      if (REMOTE_UPPER) begin
+        for (int l = 8; l < LANES; l++) begin
+          remote = remote | ({ELEMENT_BITS{select[l]}} & lane_data[l*ELEMENT_BITS+:ELEMENT_BITS]);
+        end
+      end
+    end
+
+    for (genvar k = 0; k < BANKS / 2; k++) begin : g_position_select
+      if (REMOTE_UPPER) begin : g_one
+        assign position_select[k] = select[k];
+      end else begin : g_two
+        assign position_select[k] = {select[k+8], select[k]};
+      end
+    end
+
+    // partial sums along the band
+    // The bank's element is gathered by one chain from each side of its position, so that a cut
+    // across the band carries one partial element of each bank rather than every lane.
+    for (genvar k = 0; k <= j; k++) begin : g_low
+      logic [ELEMENT_BITS-1:0] sum;
+
+      if (k == 0) begin : g_first
+        always_comb begin
+          sum = '0;
+          for (int i = 0; i < POSITION_LANES; i++) begin
+            sum = sum | ({ELEMENT_BITS{position_select[k][i]}} & position_data[k][i*ELEMENT_BITS+:ELEMENT_BITS]);
+          end
+        end
+      end else begin : g_next
+        vrf_compress_gather #(
+          .INPUTS(POSITION_LANES)
+        ) u_gather (
+          .sum_in   (g_low[k-1].sum),
+          .select   (position_select[k]),
+          .lane_data(position_data[k]),
+          .sum_out  (sum)
+        );
+      end
+    end
+
+    for (genvar k = BANKS / 2 - 1; k > j; k--) begin : g_high
+      logic [ELEMENT_BITS-1:0] sum;
+
+      if (k == BANKS / 2 - 1 && !REMOTE_UPPER) begin : g_first
+        always_comb begin
+          sum = '0;
+          for (int i = 0; i < POSITION_LANES; i++) begin
+            sum = sum | ({ELEMENT_BITS{position_select[k][i]}} & position_data[k][i*ELEMENT_BITS+:ELEMENT_BITS]);
+          end
+        end
+      end else if (k == BANKS / 2 - 1) begin : g_remote
+        vrf_compress_gather #(
+          .INPUTS(POSITION_LANES)
+        ) u_gather (
+          .sum_in   (remote),
+          .select   (position_select[k]),
+          .lane_data(position_data[k]),
+          .sum_out  (sum)
+        );
+      end else begin : g_next
+        vrf_compress_gather #(
+          .INPUTS(POSITION_LANES)
+        ) u_gather (
+          .sum_in   (g_high[k+1].sum),
+          .select   (position_select[k]),
+          .lane_data(position_data[k]),
+          .sum_out  (sum)
+        );
+      end
+    end
+
+    if (j == BANKS / 2 - 1) begin : g_last
+      assign data = g_low[j].sum | remote;
+    end else begin : g_inner
+      assign data = g_low[j].sum | g_high[j+1].sum;
     end
 
     // element number base + ((b - base) mod 16), taken mod 256

@@ -4,6 +4,7 @@ set partition_blackboxes {}
 # synthesis
 set abc_delay_ps 1000
 set kept_registers {u_west.bank_row u_west.bank_half u_east.bank_row u_east.bank_half}
+set kept_hierarchy 1
 
 # floorplan
 set die_width 330.0

@@ -14,10 +14,7 @@ set clock_cluster_size 40
 set clock_cluster_diameter 20.0
 
 # routing
-# Global route after the tree holds back as little as global route after placement, since the
-# crossbar's buses need the same tracks.
+# Global route after the tree holds back as little as global route after placement. With the common
+# reserve (half of M2) the band's M2 demand has to move up, and global route did not clear its overflow.
 set route_layer_adjustments $grt_layer_adjustments
-
-# The tree and about 2,100 hold buffers take the band from 50.0% to 53.6%, and global route after
-# the tree then keeps some overflow, which detailed routing is left to clear.
 set route_allow_overflow 1
