@@ -1020,6 +1020,94 @@
           read_back(4, 7);
         end
       end
+
+      // One bank a credit short of the others. A two-beat compress into v3 sends
+      // elements 0 to b - 1 well ahead and element b alone at edge 0, and the dense
+      // stream follows from edge 1. Bank b is then granted at every edge from 4 and
+      // reads at every second edge from 6, as every bank does in the dense stream,
+      // while the other banks are granted from edge 5 and read from 7. After edge
+      // 2 * WRITE_QUEUE_DEPTH - 1 bank b alone stands at 0 and every other counter at
+      // 1, so the beat that then needs bank b is held and in_ready falls after the
+      // same count as in the dense stream. One credit too many in bank b, or a last
+      // credit that is not seen as the last, takes exactly one beat more.
+      for (int bank = 0; bank < 16; bank++) begin
+        start = edge_count + 2;
+        void'(push_command(5'd3, 5'd2, start));
+        for (int i = 0; i < 4; i++) begin
+          void'(push_command(5'(4 + i), 5'd16, start));
+        end
+        push_beat(5'd3, 16'((32'h1 << bank) - 1), random_data(), start + 1);
+        push_beat(5'd3, single_lane(), random_data(), start + 12);
+        for (int b = 0; b < 64; b++) begin
+          push_beat(5'(4 + b / 16), 16'hFFFF, random_data(), start + 12);
+        end
+        wait_idle();
+        seen = consecutive_beats(start + 12, first_edge);
+        if (seen != expected) begin
+          model.fail($sformatf("bank %0d a credit short at depth %0d: %0d beats taken before in_ready fell, expected %0d",
+                               bank, vrf_pkg::WRITE_QUEUE_DEPTH, seen, expected));
+        end
+        if (bank % 4 == 3) begin
+          read_back(3, 7);
+        end
+      end
+
+      check_credits_after_reset();
+    endtask
+
+    // A clk-domain reset meets the dense stream when every counter is near 0 and
+    // every queue nearly full. The same stream then offered from the edge of the
+    // release must be taken as on an idle unit, so every counter is back at the
+    // depth and its last-credit state is cleared.
+    task automatic check_credits_after_reset();
+      longint start;
+      longint release_edge;
+      longint first_edge;
+      int seen;
+      int expected;
+      expected = 2 * vrf_pkg::WRITE_QUEUE_DEPTH + 2;
+      start = edge_count + 2;
+      for (int i = 0; i < 4; i++) begin
+        void'(push_command(5'(4 + i), 5'd16, start));
+      end
+      for (int b = 0; b < 64; b++) begin
+        push_beat(5'(4 + b / 16), 16'hFFFF, random_data(), start + 1);
+      end
+      wait_cycles(2 * vrf_pkg::WRITE_QUEUE_DEPTH + 6);
+      assert_resets(1'b1, 1'b0);
+      while (!clk_reset_acted) begin
+        next_cycle();
+      end
+
+      // what the drivers still offer is dropped while the domain is in reset
+      next_cycle();
+      beat_queue.delete();
+      command_queue.delete();
+      read_queue.delete();
+      beat_shown = 1'b0;
+      command_shown = 1'b0;
+      read_shown = 1'b0;
+      wait_cycles(4);
+      release_resets(1'b1, 1'b0);
+      release_edge = edge_count;
+
+      for (int i = 0; i < 4; i++) begin
+        void'(push_command(5'(4 + i), 5'd16));
+      end
+      for (int b = 0; b < 64; b++) begin
+        push_beat(5'(4 + b / 16), 16'hFFFF, random_data());
+      end
+      wait_idle();
+      seen = consecutive_beats(release_edge, first_edge);
+      $display("credits: after a clk-domain reset released after edge %0d, %0d beats from edge %0d", release_edge, seen, first_edge);
+      if (first_edge < 0 || first_edge > release_edge + 6) begin
+        model.fail($sformatf("no beat accepted within 6 edges of clk-domain reset release (first at %0d)", first_edge));
+      end
+      if (seen != expected) begin
+        model.fail($sformatf("dense stream after a clk-domain reset at depth %0d: %0d beats taken before in_ready fell, expected %0d",
+                             vrf_pkg::WRITE_QUEUE_DEPTH, seen, expected));
+      end
+      read_back(4, 7);
     endtask
 
     // completion: bank x writes the last element of compress A while bank x + 1
@@ -1079,6 +1167,8 @@
       int limits[3] = '{0, 5, 12};
       int tag;
       int latency;
+      longint start;
+      longint last_beat;
       reset_all();
       fill(0, 1);
       foreach (limits[l]) begin
@@ -1111,6 +1201,39 @@
         end
         wait_idle();
       end
+
+      // Elements waiting in bank 0 alone still hold a read. Four one-element
+      // compresses, with their beats on consecutive edges, put four elements into
+      // bank 0, which is granted them from the fourth edge after the first beat and
+      // writes the last of them ten edges after the last beat. A read taken four
+      // edges after the last beat therefore finds elements waiting for the whole
+      // limit of 5, however early an element counts as waiting.
+      axi_write_checked(ADDR_READ_PRIO, (5 << 8) | 1);
+      wait_cycles(ENABLE_SETTLE_CYCLES);
+      for (int pass = 0; pass < 2; pass++) begin
+        start = edge_count + 2;
+        for (int i = 0; i < 4; i++) begin
+          void'(push_command(5'(4 + i), 5'd1, start));
+          push_beat(5'(4 + i), single_lane(), random_data(), start + 4);
+        end
+        wait_beats_drained();
+        last_beat = beat_edges[$];
+        if (beat_edges[$ - 3] != last_beat - 3) begin
+          model.fail($sformatf("write-first, bank 0 alone: beats at edges %0d to %0d, expected on consecutive edges",
+                               beat_edges[$ - 3], last_beat));
+        end
+        tag = push_read(5'(pass), 4'(pass), 1'b0, last_beat + 4);
+        wait_read(tag);
+        latency = read_edge_of_tag[tag] - read_accept_edge_of_tag[tag];
+        if (read_accept_edge_of_tag[tag] != last_beat + 4) begin
+          model.fail($sformatf("write-first, bank 0 alone: read taken %0d edges after the last beat, expected 4",
+                               read_accept_edge_of_tag[tag] - last_beat));
+        end else if (latency != 10) begin
+          model.fail($sformatf("write-first, limit 5, elements waiting in bank 0 alone: read took %0d cycles, expected 10", latency));
+        end
+        wait_idle();
+      end
+
       axi_write_checked(ADDR_READ_PRIO, READ_PRIO_RESET);
       wait_cycles(ENABLE_SETTLE_CYCLES);
       read_back(2, 3);
