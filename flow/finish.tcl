@@ -17,25 +17,25 @@ global_connect
 
 # database, layout and netlist
 # The database is written before extraction, which drops the router's patches.
-write_db $level_dir/final.odb
-write_def $level_dir/final.def
-write_verilog $level_dir/final.v
+write_db $level_dir/8_finish.odb
+write_def $level_dir/8_finish.def
+write_verilog $level_dir/8_finish.v
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/final.spef
+write_spef $level_dir/8_finish.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/final.spef
+  read_spef -corner $corner $level_dir/8_finish.spef
 }
 
 # reports
-report_stage final
-report_clock_arrival final
+report_stage 8_finish
+report_clock_arrival 8_finish
 set routed [open $level_dir/7_grt.metrics]
 set lines [split [read $routed] \n]
 close $routed
-set channel [open $level_dir/final.metrics a]
+set channel [open $level_dir/8_finish.metrics a]
 foreach line $lines {
   if {[lindex $line 0] in {drc_markers antenna_nets}} {
     puts $channel $line

@@ -33,6 +33,32 @@ foreach partition $partition_blackboxes {
   close $channel
   dict set insertion $partition [dict get $metrics clock_latency_clk_slow_ps]
   puts [format "%s insertion delay %.1f ps (slow)" $partition [dict get $insertion $partition]]
+
+  # A view written before the partition's tree has no latency in its clock-to-output arcs and an
+  # earliest clock tree path of 0, and its clk pin carries every flop's load. Balanced against it,
+  # the top came out about 100 ps late and hold repair mended paths that the routed partition
+  # does not have, so such a view stops the stage.
+  set channel [open $::env(BUILD_DIR)/$partition/${partition}_slow.lib]
+  set view [read $channel]
+  close $channel
+  set clock_pin [string first "pin(\"clk\")" $view]
+  if {$clock_pin < 0} {
+    set clock_pin [string first "pin(clk)" $view]
+  }
+  set tree {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"}]
+    set found [regexp -start $clock_pin $pattern $view -> time]
+    if {$clock_pin < 0 || !$found} {
+      error "$partition's slow view gives no $kind clock tree path at its clk pin"
+    }
+    dict set tree $kind $time
+  }
+  if {[dict get $tree min] <= 0.0 || [dict get $insertion $partition] < [dict get $tree min] \
+        || [dict get $insertion $partition] > [dict get $tree max]} {
+    error [format "%s's slow view has clock tree paths of %.1f to %.1f ps, which do not contain its measured insertion delay of %.1f ps, so the view was not written from its routed database" \
+      $partition [dict get $tree min] [dict get $tree max] [dict get $insertion $partition]]
+  }
 }
 
 # partition clock pins off the tree

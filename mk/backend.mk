@@ -14,7 +14,7 @@ BACKEND_CORNERS := slow typical fast
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: partitions-backend \
-	$(foreach level,$(BACKEND_PARTITIONS),$(addprefix $(level)-,cts route final gds views eco eco-gds))
+	$(foreach level,$(BACKEND_PARTITIONS),$(addprefix $(level)-,cts route finish final gds views))
 
 backend_session = flow/stage.tcl flow/load.tcl flow/platform.tcl flow/report.tcl flow/clock_report.tcl \
 	flow/config/$(1).tcl flow/config/$(1)_backend.tcl flow/config/backend.tcl flow/constraints/$(1)_func.sdc
@@ -63,12 +63,25 @@ $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.hash
 	@head -4 $(FLOW_BUILD)/$(1)/7_grt.rpt
 	@grep -E "^router markers" $(FLOW_BUILD)/$(1)/route.log
 
-$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/7_route.odb flow/finish.tcl $(call backend_session,$(1)) flow-force
+$(FLOW_BUILD)/$(1)/8_finish.hash: $(FLOW_BUILD)/$(1)/7_route.odb flow/finish.tcl $(call backend_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/8_finish.odb $(FLOW_BUILD)/$(1)/8_finish.spef &: $(FLOW_BUILD)/$(1)/8_finish.hash
+	$$(call backend_openroad,$(1),finish)
+	@head -4 $(FLOW_BUILD)/$(1)/8_finish.rpt
+	@cat $(FLOW_BUILD)/$(1)/8_finish.clock.rpt
+
+# ECO round on the filled database and its extracted parasitics, which repairs what is left and
+# routes only the nets that it changes (flow/eco.tcl); its database is the level's final one
+$(FLOW_BUILD)/$(1)/final.hash $(FLOW_BUILD)/$(1)/final.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/8_finish.odb $(FLOW_BUILD)/$(1)/8_finish.spef flow/eco.tcl \
+		$(call backend_session,$(1)) flow-force
 	$$(flow_hash)
 
 $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.hash
-	$$(call backend_openroad,$(1),finish)
+	$$(call backend_openroad,$(1),eco)
 	@head -4 $(FLOW_BUILD)/$(1)/final.rpt
+	@grep -E "^(cells added|router markers)" $(FLOW_BUILD)/$(1)/eco.log
 	@cat $(FLOW_BUILD)/$(1)/final.clock.rpt
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/gds.py
@@ -80,24 +93,12 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib: $(FLOW_BUILD)/$(1)/final.odb $(FLOW
 )
 $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib
 
-# ECO round on the routed database, with the parasitics of the last whole sign-off run, which make
-# signoff leaves in build/signoff/<level> (the run of r21 was written to build/signoff_full)
-$(FLOW_BUILD)/$(1)/eco/final.odb $(FLOW_BUILD)/$(1)/eco/final.def &: $(FLOW_BUILD)/$(1)/final.odb flow/eco.tcl \
-		$(call backend_session,$(1))
-	@mkdir -p $(FLOW_BUILD)/$(1)/eco
-	$$(call backend_openroad,$(1),eco,SIGNOFF_DIR=$(FLOW_BUILD)/signoff/$(1))
-	@head -4 $(FLOW_BUILD)/$(1)/eco/final.rpt
-
-$(FLOW_BUILD)/$(1)/eco/final.gds: $(FLOW_BUILD)/$(1)/eco/final.def flow/gds.py
-	$$(call backend_gds,$(1),$(FLOW_BUILD)/$(1)/eco/final.def,$(FLOW_BUILD)/$(1)/eco/final.gds)
-
 $(1)-cts: $(FLOW_BUILD)/$(1)/6_cts.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/7_route.odb
+$(1)-finish: $(FLOW_BUILD)/$(1)/8_finish.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/final.gds
 $(1)-views: $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib) $(FLOW_BUILD)/$(1)/views/$(1).lef
-$(1)-eco: $(FLOW_BUILD)/$(1)/eco/final.odb
-$(1)-eco-gds: $(FLOW_BUILD)/$(1)/eco/final.gds
 
 endef
 
@@ -139,7 +140,7 @@ top_session = $(call backend_session,$(top_level)) \
 		$(partition)_slow.lib $(partition)_fast.lib $(if $(filter routed,$(PARTITION_VIEWS)),final.metrics)))
 top_routed = $(if $(filter placed,$(PARTITION_VIEWS)),$(error $(top_level): the back end reads routed partitions, not PARTITION_VIEWS = placed))
 
-.PHONY: $(addprefix $(top_level)-,cts route final gds partition-views)
+.PHONY: $(addprefix $(top_level)-,cts route finish final gds partition-views)
 
 $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(partition)/final.metrics): $(FLOW_BUILD)/%/final.metrics: $(FLOW_BUILD)/%/final.odb
 
@@ -161,12 +162,22 @@ $(top_dir)/7_route.odb: $(top_dir)/7_route.hash
 	@head -4 $(top_dir)/7_grt.rpt
 	@grep -E "^router markers" $(top_dir)/route.log
 
-$(top_dir)/final.hash: $(top_dir)/7_route.odb flow/finish.tcl $(top_session) flow-force
+$(top_dir)/8_finish.hash: $(top_dir)/7_route.odb flow/finish.tcl $(top_session) flow-force
+	$(flow_hash)
+
+$(top_dir)/8_finish.odb $(top_dir)/8_finish.spef &: $(top_dir)/8_finish.hash
+	$(call backend_openroad,$(top_level),finish)
+	@head -4 $(top_dir)/8_finish.rpt
+	@cat $(top_dir)/8_finish.clock.rpt
+
+$(top_dir)/final.hash $(top_dir)/final.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(top_dir)/final.hash: $(top_dir)/8_finish.odb $(top_dir)/8_finish.spef flow/eco.tcl $(top_session) flow-force
 	$(flow_hash)
 
 $(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.spef &: $(top_dir)/final.hash
-	$(call backend_openroad,$(top_level),finish)
+	$(call backend_openroad,$(top_level),eco)
 	@head -4 $(top_dir)/final.rpt
+	@grep -E "^(cells added|router markers)" $(top_dir)/eco.log
 	@cat $(top_dir)/final.clock.rpt
 
 # The partitions' own layouts replace their abstracts in the top's GDS. Their LEFs are named by
@@ -183,6 +194,7 @@ $(top_dir)/final.gds: $(top_dir)/final_gds.hash
 $(top_level)-partition-views: $(foreach partition,$(BACKEND_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(partition)/,$(call partition_view_files,$(partition))))
 $(top_level)-cts: $(top_dir)/6_cts.odb
 $(top_level)-route: $(top_dir)/7_route.odb
+$(top_level)-finish: $(top_dir)/8_finish.odb
 $(top_level)-final: $(top_dir)/final.odb
 $(top_level)-gds: $(top_dir)/final.gds $(top_level)-partition-views
 

@@ -12,7 +12,7 @@
 CHECK_BUILD ?= build/checks
 CHECK_LEVELS := vrf_bank_group vrf_compress palisade_vrf
 CHECK_PARTITIONS := vrf_bank_group vrf_compress
-CHECK_STAGES := final 7_route 6_cts 5_grt 4_place
+CHECK_STAGES := final 8_finish 7_route 6_cts 5_grt 4_place
 CHECK_NETLISTS ?= $(CHECK_BUILD)/netlist
 CHECK_SIM ?= $(CHECK_BUILD)/scan
 CHECK_OPENROAD = openroad -exit -no_init -no_splash
