@@ -63,3 +63,11 @@ r20,vrf_compress,7_grt (overflow carried),3.0,0.0,5.0,378 tracks,,,20060,,0.0
 r20,vrf_compress,7_route pass 0,,,,,33348,,20060,,0.0
 r20,vrf_compress,7_route pass 1,,,,,20238,,20060,,0.0
 r20,vrf_compress,7_route pass 2,,,,,20267,,20060,,0.0
+r22,vrf_compress,5_grt (chained crossbar),25.7,0.0,13.0,0,,2881.4,18660,49.2,0.0
+r22,vrf_compress,6_cts,25.3,0.0,-0.6,,,2968.5,19424,50.6,0.0
+r22,vrf_compress,7_grt,10.2,0.0,5.0,0,,3008.4,19933,51.3,0.0
+r22,vrf_compress,7_route pass 0,,,,,15268,,19933,,0.0
+r22,vrf_compress,7_route pass 1,,,,,4924,,19933,,0.0
+r22,vrf_compress,7_route pass 2,,,,,4669,,19933,,0.0
+r23,vrf_bank_group,final (ECO by Vt swaps),29.2,0.0,3.6,0,0,2949.2,16896,,0.0
+r23,vrf_bank_group,signoff whole run,32.3,0.0,3.6,0,0,2949.2,16896,,0.0
