@@ -317,10 +317,10 @@ Findings
        At 50% (330 x 18.63 um) the global route of ``vrf_compress`` leaves 2,239 overflowing cells inside the halves, most in the east half, and the worst setup slack falls from +40.1 ps as placed to -283 ps.
        The same netlist at 42% routes with 96 overflowing cells and -11.3 ps.
      - serious
-     - Open. With 5% of M4 and M6 held back the global route after placement has no overflow (run r18), and a 30 ps hold budget at the inputs moves most hold buffers to the top (run r20), but after the tree 378 tracks overflow and detailed routing stays near 20,000 markers from its second pass on.
-       The remaining choices are a crossbar that wires fewer lanes past each cut, such as partial sums by lane group or a rotation in stages, or a band of about 22 um (about 42%), below the specification's 50% (plan, Floorplan).
-     - global and detailed route of ``vrf_compress`` (runs r13, r18, r20)
-     - open
+     - Each bank's element is gathered by two chains of AND-OR steps along the band, one from each side of the bank, so a cut inside a half carries one partial element of each of its eight banks (256 wires) rather than every lane (plan, Floorplan).
+       The first pass's tree crossbar, with 5% of M4 and M6 held back and a 30 ps hold budget at the inputs, still overflowed by 378 tracks after the tree and did not route (runs r18, r20); with the chains the global route after the tree has no overflow (run r22).
+     - global and detailed route of ``vrf_compress`` (runs r13, r18, r20, r22)
+     - open until the partition's detailed route is clean
    * - R37
      - Two single-cycle paths crossed the die at the top's global route.
        A waiting read's register was compared with every command's register and held ``cmd_ready`` low in the same cycle, from the read port near the centre to the command queue at the east edge (-792 ps).

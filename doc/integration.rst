@@ -140,8 +140,7 @@ Revision B
 ----------
 
 Revision B gives up a strip of 6% of the die's height along the north edge for the load-store unit, whose change awaits that unit's floorplan approval.
-The die is 350 x 183.06 um in the base revision and 350 x 172.08 um in revision B.
-Both heights can still grow by about 3.5 um, because the compress band does not yet route at its planned height (Palisade-VRF design plan, Floorplan).
+The die is 350 x 183.33 um in the base revision and 350 x 172.33 um in revision B (Palisade-VRF design plan, RTL freeze).
 Every south, east and west pin stays on its track, which the pin comparison shows.
 The AXI4-Lite pins move only in y, to the new north edge, and keep their x positions and layers, so the chip's AXI4-Lite wiring changes only in its length in y.
 Both revisions meet the same targets.

@@ -312,5 +312,7 @@ A read of a counter returns a value that was current within two ``clk`` cycles o
 ``busy`` is set while any command is outstanding or any beat is held at ingress.
 
 In write-first mode a read that is ready to issue is held while any element is waiting to be written, and issues when none is waiting or once it has been held for the starvation limit in cycles, whichever comes first.
+An element counts as waiting from the edge at which the top counts its grant from the compress partition until the edge at which it counts the element's write, and the read port sees that count one edge later.
+A read that is ready in the first few cycles after a beat is accepted can therefore issue ahead of that beat's elements.
 With elements waiting throughout, a read returns exactly the starvation limit later than it would without them.
 In the default mode (bit 0 clear) a read issues as soon as its ordering allows, and a steady stream of reads can delay element writes, and so compress progress, without bound.

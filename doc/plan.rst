@@ -608,19 +608,20 @@ Levels
    * - ``vrf_compress``
      - ``u_compress``
      - prefix, index, crossbar and grant
-     - 16,074
-     - 18,013
+     - 17,496
+     - 18,660
      - 50%
    * - ``palisade_vrf``
      - top
      - ingress staging, read port, command and done, AXI4-Lite, resets
      - 13,903 of its own
-     - 15,280 of its own
+     - 15,324 of its own
      - channels of at most 12 um
 
 The counts are those of ``WRITE_QUEUE_DEPTH`` at 24 (run r15), placed with scan, port buffers and repair buffers and without taps and end caps.
-The planned size is 4 x 14,750 + 18,013 + 15,280 = 92,293 placed cells.
-The top grew from 12,670 to 13,903 cells at synthesis and from 13,856 to 15,280 as placed with the registered completion test of the frozen RTL (run r17).
+The planned size is 4 x 14,750 + 18,660 + 15,324 = 92,984 placed cells.
+The top grew from 12,670 to 13,903 cells at synthesis and from 13,856 to 15,280 as placed with the registered completion test (run r17), and places at 15,324 beside the chained crossbar's partition.
+The compress partition grew from 16,074 to 17,496 cells at synthesis and from 18,013 to 18,660 as placed with its chained crossbar (run r22).
 Utilisation is the area of standard cells and macros over the core area.
 
 ``WRITE_QUEUE_DEPTH`` was planned at 16 and is accepted from 8 to 24.
@@ -669,7 +670,7 @@ The top holds 3,491, of which 83 are on ``aclk``, in line with the estimate belo
 Floorplan
 ---------
 
-The die is 350 x 183.06 um, about 2:1, and every top-level channel is at most 12 um wide.
+The die is 350 x 183.33 um, about 2:1, and every top-level channel is at most 12 um wide.
 The bands run from bottom to top as follows, with the partitions at their placed heights.
 
 .. list-table::
@@ -682,7 +683,7 @@ The bands run from bottom to top as follows, with the partitions at their placed
      - 11.88 um
      - top: ingress skid buffers and their output register, and read response registers, each slot's above its pins, and the eastward crossbar bus
    * - compress band
-     - 18.63 um
+     - 18.90 um
      - ``vrf_compress``, 330 um wide, with edge channels of 10 um, the east one holding the command queue and the done port
    * - middle channel
      - 5.94 um
@@ -694,7 +695,7 @@ The bands run from bottom to top as follows, with the partitions at their placed
      - 12.42 um
      - routing only, given up in revision B
 
-The heights add up to 11.88 + 18.63 + 5.94 + 134.19 + 12.42 = 183.06 um.
+The heights add up to 11.88 + 18.90 + 5.94 + 134.19 + 12.42 = 183.33 um.
 The channels are whole rows of 0.27 um, the partitions' heights are their outlines (see Sizes below), and the north reserve is sized under `Revision B`_.
 Across the bank row, 4 x 80 um of bank groups and three 8 um channels leave 3 um at each edge (350 um in all), and the compress band's 330 um leaves 10 um at each edge.
 No channel of the placed top is wider than 11.3 um (run r14).
@@ -717,14 +718,18 @@ In the compress partition 455 route guides cross the line against 738 usable tra
 The top has no overflow within 10 um of the line either (run r14).
 The read data of bank group ``k`` runs straight down on M7 over the compress partition, about 35 um, to the response registers.
 
-Inside each half the crossbar is the band's densest wiring.
-Each half selects, for each of its eight banks, one of sixteen lanes, so every data bit of every lane is wired to the multiplexers of all eight banks.
-Any vertical cut inside a half is therefore crossed by about 16 x 32 = 512 lane wires, while the track budget above counted only the crossing at the centre line.
-Nearly all of the band's demand is horizontal, on M2, M4 and M6, while M5 stays below a third used.
-With a quarter of every layer held back the global route after placement left 2,239 overflowing cells inside the halves (run r13); with 5% held back on M4 and M6 it has none, at -15.6 ps (run r18).
-After the tree, the hold buffers and the clock nets add 5% to the cell area, and 378 tracks overflow, which detailed routing is left to clear (run r20).
-Whether it can at 50% is open.
-The alternatives are a crossbar that wires fewer lanes past each cut, such as a rotation in stages, or a band of about 22 um (about 42%), which is below the specification's 50% and would raise the die by about 3.5 um.
+Inside each half the crossbar is the band's densest wiring, and it is laid out as chains along the band.
+A lane's position is its slot's sixteenth of the band.
+In the west half slot ``s`` stands at position ``s``, and slots 8 to 15 reach it at the centre line.
+In the east half slot ``8 + k`` and the copy of slot ``k`` share position ``8 + k``.
+A bank's element is gathered by two chains of AND-OR steps that meet at the bank's output register: one from the west end of the half up to the bank's own position, and one from the east end of the half (in the west half, from the centre line, where slots 8 to 15 enter as one term) down to the position east of it.
+A vertical cut inside a half is then crossed by one partial element of each of its eight banks, 8 x 32 = 256 wires, and in the east half also by the slots on their way to the centre line, at most seven slots or 224 wires next to it.
+Each step is the module ``vrf_compress_gather``, which synthesis maps as a block of its own and flattens afterwards, so that the chains are not balanced into trees whose inputs come from the whole half.
+The longest chain, bank 0's from the centre line, has seven steps after the term of slots 8 to 15.
+
+The frozen RTL of the first pass (commit d9201d4) had each half select, for each of its eight banks, one of sixteen lanes from a tree over the whole half, so every data bit of every lane was wired to all eight banks, and any vertical cut inside a half was crossed by about 16 x 32 = 512 lane wires.
+At 50% its global route after the tree overflowed by 378 tracks, all of them in the east half between 200 and 280 um, and detailed routing stopped near 20,000 markers (runs r13, r18, r20).
+With the chains, the horizontal layers of the placed band are 66%, 60% and 48% used (M2, M4 and M6) and global route has no overflow, at +25.7 ps (run r22).
 
 Bank group.
 Every signal pin of a bank group is on its south edge, in bank order.
@@ -757,32 +762,33 @@ The widths are fixed by the slot pitch and the die.
      - ``vrf_compress``
    * - cells placed, of which flops
      - 14,750, 4,613
-     - 18,013, 3,374
+     - 18,660, 3,374
    * - standard cell area as placed
      - 2,760.2 um²
-     - 2,888.5 um²
+     - 2,881.4 um²
    * - SRAM area (4 x 16.72 x 42.0 um)
      - 2,809.0 um²
      - none
    * - core
      - 78.92 x 133.11 um
-     - 328.92 x 17.55 um
+     - 328.92 x 17.82 um
    * - utilisation as placed
      - 53.0%
-     - 50.0%
+     - 49.2%
    * - outline
      - 80 x 134.19 um
-     - 330 x 18.63 um
+     - 330 x 18.90 um
 
-The figures are those of run r11, with the compress partition's output registers of run r12.
+The bank group's figures are those of run r11, and the compress partition's those of its chained crossbar (run r22).
 The bank group is taller than the first estimate because a depth of 24 adds 1,320 flops to it, and the compress partition mostly because placement adds a buffer at each of its 1,508 ports.
-The die is 64,071 um², of which the partitions take 49,089 um².
+The die is 64,165.5 um², of which the partitions take 49,177.8 um².
 The top's own cells (2,421 um² as placed) take about 23% of the 10,640 um² of channels outside the north reserve.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d9201d4, the last change that the first pass to GDS called for (the registered completion test of run r17).
+The RTL is frozen at commit a0da3dd, the last change that the first pass to GDS called for.
+The freeze was first declared at d9201d4, after the registered completion test of run r17, but the compress partition's crossbar of that commit did not route at 50% (design review R36, run r20), and the crossbar was laid out as chains along the band with the same function and latency (run r22).
 From then on RTL changes come only as ECOs, each with its reason from a report, a review or a failing test, and CI measures coverage at every landing.
 At the freeze, ``make bench`` passes all twelve runs at depths 24 and 8, coverage is 100% of lines and branches at the top, and the mutant runs pass at every level.
 
@@ -801,29 +807,29 @@ They are measured on the floorplans of the frozen RTL, and the die's area is the
      - 10,735.2 um² each, 42,940.8 um² in all
      - 53.0% (target 53%)
    * - ``vrf_compress``
-     - 330 x 18.63 um
-     - 6,147.9 um²
-     - 50.0% (target 50%)
+     - 330 x 18.90 um
+     - 6,237.0 um²
+     - 49.2% (target 50%)
    * - ``palisade_vrf``, revision A
-     - 350 x 183.06 um
-     - 64,071.0 um²
+     - 350 x 183.33 um
+     - 64,165.5 um²
      - channels of at most 11.2 um (target 12 um)
    * - ``palisade_vrf``, revision B
-     - 350 x 172.08 um
-     - 60,228.0 um²
+     - 350 x 172.33 um
+     - 60,315.5 um²
      - the same channels
 
 Revision B
 ----------
 
-Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour, 10.98 um of 183.06 um, which leaves a die of 350 x 172.08 um.
+Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour, 11.00 um of 183.33 um, which leaves a die of 350 x 172.33 um.
 The north reserve is sized as 6/94 of the die below it plus 1.5 um, rounded up to a whole row.
-The 170.64 um below it give 10.89 + 1.5 um, which rounds up to 12.42 um, so the strip stays inside the reserve with 1.44 um to spare.
+The 170.91 um below it give 10.91 + 1.5 um, which rounds up to 12.42 um, so the strip stays inside the reserve with 1.42 um to spare.
 The reserve has no rows and holds routing only.
 
 The bank groups, the compress partition, the AXI4-Lite block and every south, west and east pin stay where they are.
 Only the AXI4-Lite pins move, and only in y, to the new north edge, with their x positions and layers kept.
-Every west and east pin lies below 90% of the die height (164.75 um), so the cut never reaches them.
+Every west and east pin lies below 90% of the die height (165.00 um), so the cut never reaches them.
 The bank partition keeps its signed-off database.
 The compress partition may be reshaped at the same utilisation, and at its placed size it needs no reshaping.
 Every target holds for both revisions, and the hand-off includes a pin comparison showing the south, east and west edges unchanged.
@@ -862,6 +868,12 @@ Sign-off
 
 ``signoff`` is run for each level (``signoff/vrf_bank_group.toml``, ``signoff/vrf_compress.toml`` and ``signoff/palisade_vrf.toml``) in the modes func and shift, the partitions first and then the top.
 The partitions are tested where they stand, by the top bench, and each copy of the bank group is simulated.
+
+The last misses of a routed level are repaired by an ECO round on its filled database (``flow/eco.tcl``), which ``make`` runs between the finish stage (``8_finish``) and the level's final database.
+The round reads the finish stage's extraction, which gives the same worst hold slack as sign-off's.
+It first swaps the cells of failing hold paths to their slower Vt twins, whose layouts differ only in the Vt layers, so the routing is kept.
+Only when setup or hold still fails are new cells placed, and their nets and the nets that pass over them routed again.
+On the bank group 72 swaps took hold from -6.0 to +3.6 ps and left setup at +32.3 ps (run r23).
 
 The top bench prints three figures, which the top's configuration bounds.
 
