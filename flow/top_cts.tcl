@@ -125,6 +125,9 @@ foreach pin $partition_pins {
 }
 global_connect
 
+# chains by clock leaf
+source $::env(FLOW_DIR)/top_scan_restitch.tcl
+
 # constraints with the tree
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
