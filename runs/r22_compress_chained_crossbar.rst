@@ -78,4 +78,33 @@ It was resumed from the saved global route (``7_grt.odb``) with the stage's deta
 In the third pass 3,600 of the 4,669 markers were in the east half, most of them end-of-line keep-outs on M2, although the cell density along the band is even (44% to 57% in 20 um bins as placed).
 The last 27 sit at the south edge between x = 216 and 229 um, among the ``east_data`` pins, their port buffers and the root of the clock gates of the east half's slot registers.
 Global route after the tree with half of M2 held back, over the whole band or over the east half alone, did not clear its overflow in 30 to 50 extra iterations, and both attempts were stopped.
-Since the router does not write its database before its last pass, the run was stopped and started again from ``7_grt.odb`` with its passes capped at nine (``route_iterations``), so that the partition has a routed database with those markers.
+Since the router does not write its database before its last pass, the run was stopped and started again from ``7_grt.odb`` with 10 threads and its passes capped (``route_iterations`` of 9, which is ten passes), so that the partition would have a routed database in time.
+It repeated the same counts, and its tenth pass cleared the last markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27.     (pass 8)
+   [INFO DRT-0199]   Number of violations = 0.      (pass 9)
+   router markers: 0, antenna violations: 0
+
+The routed database therefore comes from the stage's own detailed-routing commands on its own global route, resumed by hand and with a pass cap below the configured 64; ``make`` would reach the same state with 8 threads, since the counts did not depend on the thread count.
+
+Finish and sign-off.
+After fill and extraction the partition misses setup by 65.0 ps and hold by 4.7 ps (``8_finish.rpt``).
+The ECO round was started and stopped before it had changed anything, to leave time for a whole sign-off run, so ``final.*`` are copies of ``8_finish.*`` and the misses below stand.
+``make scan-sim-vrf_compress`` passes (3 chains) and ``make check-vt-vrf_compress`` gives 0% SLVT on the routed database.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.064951 ns, u_grant.base[3]_reg/QN to u_east_lanes.u_lane_gate.u_icg/ENA; 5 of 6763 endpoints miss
+   fail output_setup/func/SS: -0.010077 ns, retire_count[8]_reg/QN to retire_count[8]
+   fail hold/func/FF: -0.00585 ns, beat_data[300] to u_upper_lanes.entry_data_0[44]_reg/D; 12 of 6763 endpoints miss
+   fail hold/shift/SS: -0.036557 ns, beat_data[300] to u_upper_lanes.entry_data_0[44]_reg/D; 1214 of 6763 endpoints miss
+   fail slew/func/SS: 31 pins over; worst place1713/A 0.3732 ns (at most 0.32)
+   fail slew/func/TT: 243.48 ps (at most 60), u_grant.returned[15]_reg/CLK; 881 of 3374 pins over
+   fail port_skew/func/SS/clk: 0.068788 ns (at most 0.0625), u_grant.returned[15]_reg/CLK at 0.3702, mean 0.3015
+   figures: synth_cells=17496 die_area_um2=6237 core_area_um2=5861.2 cell_area_um2=2991.7 wire_length_um=2.2952e+05 power_mw=5.5032 setup_slack_ns=-0.064951 hold_slack_ns=-0.036557
+
+Every other check passed: equivalence, gate-level runs, crossings, placement, grid, routing, antenna, power (5.50 mW at TT), IR drop, DRC, LVS, corners, parasitics, constraints and exceptions; their pending rows were stale and are removed.
+The shift mode's constraints still give the inputs a minimum delay of 0, while the functional mode's give 30 ps (r20), so 1,214 inputs miss hold in shift; the two modes need the same budget.
+The clock slew of 243 ps at the typical corner on 881 clock pins has not been traced yet.

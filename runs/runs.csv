@@ -73,3 +73,5 @@ r23,vrf_bank_group,final (ECO by Vt swaps),29.2,0.0,3.6,0,0,2949.2,16896,,0.0
 r23,vrf_bank_group,signoff whole run,32.3,0.0,3.6,0,0,2949.2,16896,,0.0
 r24,palisade_vrf,5_grt (compress view from its global route),-94.9,-681.8,-38.1,0,,2535.6,15322,87.0,0.0
 r24,palisade_vrf,6_cts,1.9,0.0,-20.8,,,2955.2,19823,87.7,0.0
+r22,vrf_compress,7_route pass 8,,,,,27,,19933,,0.0
+r22,vrf_compress,7_route pass 9,,,,,0,,19933,,0.0

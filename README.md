@@ -2,18 +2,18 @@
 
 Palisade-VRF is the vector compress-scatter unit and banked register file of a long-vector core, built on ASAP7 at 800 MHz.
 It holds 32 vector registers of 256 elements of 32 bits in sixteen 256x64 SRAMs, packs the active elements of a masked source into a destination register through a 16-by-16 crossbar, and returns aligned 16-element read beats.
-It is built as a bank partition placed four times, a compress partition and a top, 92,293 placed cells in all with `WRITE_QUEUE_DEPTH` at 24 (4 x 14,750 + 18,013 + 15,280).
+It is built as a bank partition placed four times, a compress partition and a top, 92,984 placed cells in all with `WRITE_QUEUE_DEPTH` at 24 (4 x 14,750 + 18,660 + 15,324).
 
 ![Routed bank group, 80 x 134.19 um](doc/images/vrf_bank_group_routed.png)
 
 The picture shows the routed bank group (run r21), drawn from its GDS on M2 to M6 by `make pictures`: the four SRAMs in two columns at the north, their pins facing the central channel, and the queues below them.
-The placed top is in `doc/images/palisade_vrf_placed.png`.
+The routed compress partition is in `doc/images/vrf_compress_routed.png`, and the placed top in `doc/images/palisade_vrf_placed.png`.
 
 ## Targets and results
 
-The RTL is frozen at commit d9201d4 (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
-The bench figures come from `make bench` at commit 6cdeb0f, on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
-The layout figures come from the runs recorded in `runs/`, all on the frozen RTL: the bank group routed and signed off as a whole at commit c3f55bf (r21), the compress partition's tree at bf39a80 (r20), and the top after global route at d9201d4 (r17).
+The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
+The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
+The layout figures come from the runs recorded in `runs/`, all on the frozen RTL: the bank group signed off at commit 366ad56 (r23), the compress partition routed with the flow of a0da3dd and finished with that of 366ad56, without its ECO round (r22), and the top's tree in a scratch build at 366ad56 (r24).
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -22,32 +22,33 @@ Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` n
 | `bench_dense_compress_cycles`, idle unit | 48 | | | 39 |
 | `bench_write_latency_cycles` | 10 | | | 9 |
 | `bench_read_latency_cycles` | 6 | | | 5 |
-| utilisation as placed | 53%, 50% | 53.0% (r11) | 50.0% (r11, r12) | |
+| utilisation as placed | 53%, 50% | 53.0% (r11) | 49.2% (r22) | |
 | top channel width | at most 12 um | | | 11.2 um (`make check-floorplan-levels`) |
-| SLVT share | at most 25% | 0%, routed (`make check-vt`) | 0% at the tree | 0% after global route |
-| global route overflow | none | none (r21) | none as placed (r18); 378 tracks after the tree, in detailed routing (r20) | none (r17) |
-| setup | 0 ps or more | +32.3 ps, sign-off (r21) | +14.8 ps at the tree (r20) | -56.5 ps after global route, before repair (r17) |
-| hold | 0 ps or more | -6.0 ps on 13 SRAM data pins, sign-off (r21); the ECO round had not finished | -2.1 ps at the tree (r20) | not built |
-| static IR drop | 1% a level | 0.25% (r21, estimate) | not measured | not measured |
-| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 122.6 ps about 278.3 ps (r20) | not built |
-| DRC, LVS | no class beyond a stock block's | pass (r21) | no GDS yet | no GDS yet |
-| scan shift | every chain | 3 chains pass, routed (`make scan-sim`) | placed only | placed only |
-| `signoff` whole run | SIGNOFF PASS | FAIL on hold and stale pending rows (r21) | not run | not run |
+| SLVT share | at most 25% | 0%, routed (`make check-vt`) | 0%, routed (`make check-vt`) | 0% at the tree (r24) |
+| global route overflow | none | none (r21) | none after the tree (r22) | none after the tree (r24) |
+| router markers | 0 | 0 (r21) | 0 (r22) | not routed |
+| setup | 0 ps or more | +32.3 ps, sign-off (r23) | -65.0 ps, sign-off (r22) | +1.9 ps at the tree (r24, compress view estimated) |
+| hold | 0 ps or more | +3.6 ps, sign-off (r23) | -5.9 ps (func), -36.6 ps (shift inputs), sign-off (r22) | -79.2 ps on scan-in paths after repair at global route (r24) |
+| static IR drop | 1% a level | 0.25% (r23, estimate) | pass, sign-off (r22, estimate) | not measured |
+| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 91.9 ps about 301.5 ps (r22) | 144.3 ps about 465.8 ps (r24) |
+| DRC, LVS | no class beyond a stock block's | pass (r23) | pass (r22) | no GDS yet |
+| scan shift | every chain | 3 chains pass, routed (`make scan-sim`) | 3 chains pass, routed (`make scan-sim`) | placed only |
+| `signoff` whole run | SIGNOFF PASS | PASS (r23) | FAIL on slack, electrical and clocks (r22) | not run |
 
 ## Status
 
-Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL (frozen), the self-checking testbench with coverage and mutants passing at every level, the flow through routing, fill, GDS and timing views for the partitions, and the top's clock-tree, route and GDS stages (written, not yet run on routed partitions).
-The bank group is routed with no router marker and has a whole sign-off run on record (r21).
+Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL (frozen), the self-checking testbench with coverage and mutants passing at every level, the flow through routing, fill, the ECO round, GDS and timing views for the partitions, and the top's clock tree.
+The bank group is signed off: `signoff run signoff/vrf_bank_group.toml` gives SIGNOFF PASS, and its figures stand in `runs/signoff.csv` (r23).
+The compress partition, with its crossbar now gathered by chains along the band, routes with no router marker and has a whole sign-off run on record that passes every check but timing, slew and clocks (r22).
 CI passes.
 
 Open, most important first:
 
-1. The compress partition at 50%: global route after placement has no overflow once M4 and M6 keep only 5% in reserve (r18), and its inputs carry a 30 ps hold budget that the top must keep (r20), but after the tree 378 tracks overflow and detailed routing converges slowly (33,348 markers after the first pass, 20,238 after the second and 20,267 after the third, still running at this commit). Design review row R36 stays open.
-2. The top's clock tree, route and GDS wait for the compress partition's routed views; after global route it misses by 56.5 ps on one completion flag before any repair (r17).
-3. The bank group's hold miss at the SRAM write-data pins (-6.0 ps). The ECO stage added 71 hold buffers on sign-off's parasitics, but its detailed route re-routed the whole block, took an hour for its first pass with 4 threads and left 775 router markers, and had not finished at this commit (r21).
-4. No level passes `signoff` yet, flat timing and the assembled top's scan shift need every level routed, `make signoff` has not run end to end, and revision B is not started.
+1. The top is not routed. Its tree balances the partitions within 16 ps (r24), but its own chains are not stitched again by clock leaf after the tree, and after repair at global route its scan-in paths still miss hold by up to 79 ps; its route stage's global routes take about 15 minutes each.
+2. The compress partition misses setup by 65.0 ps on the grant's path to a clock-gate enable, hold at its inputs in shift mode (its shift constraints lack the 30 ps input budget of the functional mode), the data slew limit on 31 pins and the clock slew limit on 881 clock pins (r22); the ECO round has not run on it.
+3. Flat timing and the assembled top's scan shift need the routed top, `make signoff` has not run end to end, and revision B is not started.
 
-The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line, with the overflow inside the crossbar halves recorded as R36.
+The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, is answered by the chained crossbar (r22) and stays open until the compress partition routes clean.
 The misses that are allowed to land stand in `signoff/pending` with their figures.
 
 ## Build and test
