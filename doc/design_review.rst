@@ -318,9 +318,9 @@ Findings
        The same netlist at 42% routes with 96 overflowing cells and -11.3 ps.
      - serious
      - Each bank's element is gathered by two chains of AND-OR steps along the band, one from each side of the bank, so a cut inside a half carries one partial element of each of its eight banks (256 wires) rather than every lane (plan, Floorplan).
-       The first pass's tree crossbar, with 5% of M4 and M6 held back and a 30 ps hold budget at the inputs, still overflowed by 378 tracks after the tree and did not route (runs r18, r20); with the chains the global route after the tree has no overflow (run r22).
+       The first pass's tree crossbar, with 5% of M4 and M6 held back and a 30 ps hold budget at the inputs, still overflowed by 378 tracks after the tree and did not route (runs r18, r20); with the chains the global route after the tree has no overflow and detailed routing ends with no marker (run r22).
      - global and detailed route of ``vrf_compress`` (runs r13, r18, r20, r22)
-     - open until the partition's detailed route is clean
+     - passing: no overflow after the tree and no router marker after ten passes (run r22)
    * - R37
      - Two single-cycle paths crossed the die at the top's global route.
        A waiting read's register was compared with every command's register and held ``cmd_ready`` low in the same cycle, from the read port near the centre to the command queue at the east edge (-792 ps).

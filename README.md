@@ -48,7 +48,7 @@ Open, most important first:
 2. The compress partition misses setup by 65.0 ps on the grant's path to a clock-gate enable, hold at its inputs in shift mode (its shift constraints lack the 30 ps input budget of the functional mode), the data slew limit on 31 pins and the clock slew limit on 881 clock pins (r22); the ECO round has not run on it.
 3. Flat timing and the assembled top's scan shift need the routed top, `make signoff` has not run end to end, and revision B is not started.
 
-The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, is answered by the chained crossbar (r22) and stays open until the compress partition routes clean.
+The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
 The misses that are allowed to land stand in `signoff/pending` with their figures.
 
 ## Build and test
