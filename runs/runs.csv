@@ -75,3 +75,5 @@ r24,palisade_vrf,5_grt (compress view from its global route),-94.9,-681.8,-38.1,
 r24,palisade_vrf,6_cts,1.9,0.0,-20.8,,,2955.2,19823,87.7,0.0
 r22,vrf_compress,7_route pass 8,,,,,27,,19933,,0.0
 r22,vrf_compress,7_route pass 9,,,,,0,,19933,,0.0
+r25,vrf_compress,final (Vt swaps only),13.6,0.0,0.5,,0,,19933,,0.2
+r25,vrf_compress,sign-off,6.1,,-7.8,,0,2991.7,,,0.2

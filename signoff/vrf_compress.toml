@@ -31,7 +31,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.65]
+input_ns = [0.03, 9.65]
 output_ns = [0.0, 9.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4

@@ -36,6 +36,10 @@ set port_delay [expr {10000 - 40 - 310}]
 set core [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input && name != clk && name != scan_en" *]
 set_input_delay {*}$core -max $port_delay $inputs
-set_input_delay {*}$core -min 0 $inputs
+# Inputs change no earlier than 30 ps after the mean arrival, as in the functional mode: the same top
+# registers drive them through the same wires in both modes, and the top's hold repair keeps the
+# margin in both.
+set input_hold_delay 30
+set_input_delay {*}$core -min $input_hold_delay $inputs
 set_output_delay {*}$core -max $port_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
