@@ -489,6 +489,13 @@ After the tree the chains of each partition are stitched again so that neighbour
 The top's tree hangs the five partition ``clk`` pins on a spine of ``BUFx12`` cells every 100 um along the middle channel, each pin on a tap of its own, and delays each branch at its root until the partitions' flops and the top's own flops share one mean arrival.
 Its horizontal runs are estimated on M6 and its vertical runs over the partitions on M7, which have nearly the same resistance.
 
+The top has no horizontal layer over a bank group, so a net between two of the channels that separate the bank groups must run through the middle channel below them.
+The placer and the tree builder see only distance, and put a few nets' cells in two such channels above the bank row's bottom edge, where every L and Z route between them crosses a bank group.
+Global route does not search that far outside a net's bounding box: such nets stayed across the bank groups, and left 433 to 800 tracks of overflow on M6 after 35 passes (run r26).
+The tree stage therefore gives each such signal net a ``BUFx12f`` at the foot of its driver's channel and one at the foot of each other channel that it reaches, fed from the first, so that every wire runs along a channel; the buffers are kept from timing repair.
+A net of the clock tree gets no buffers of its own, because in a trial with them the branches behind them came up to 300 ps late and hold repair needed 6,798 buffers; the tree's own buffer at the far end moves to the foot of its channel instead.
+In run r26 this took 20 nets round, with 20 buffers and 9 clock buffers moved, and global route after the tree then ended without overflow after 12 passes.
+
 .. list-table::
    :header-rows: 1
 
@@ -510,6 +517,8 @@ Its horizontal runs are estimated on M6 and its vertical runs over the partition
      -
 
 The compress partition's ungated registers (grant, control and bank valid outputs, about 300 flops) arrive up to 100 ps after its gated lane registers, and ``-balance_levels`` did not change that.
+Its leaf clusters also stretch along the band: 45 leaf nets span more than 40 um, up to 172 um, and their 881 clock pins miss sign-off's 60 ps slew limit at the typical corner, by up to 183 ps (run r25).
+The slew comes from the wire, not the driver (SLVT leaf buffers left 39 of the 45 over), so the tree has to be built again with leaves kept short along the band, and the partition routed again.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +537,7 @@ The compress partition's ungated registers (grant, control and bank valid output
      - 10 ns, rising edges with those of ``clk``
 
 Port budgets count from the mean clock arrival at the registers, and every minimum delay is 0, except at the compress partition's inputs.
-Those change no earlier than 30 ps after the mean arrival, which the top's hold repair keeps, since every one of them is driven by a top register and the band has no room for the hold buffers that its 1,500 input registers would otherwise need (run r20).
+Those change no earlier than 30 ps after the mean arrival in both modes, which the top's hold repair keeps, since every one of them is driven by a top register through the same wires in both modes, and the band has no room for the hold buffers that its 1,500 input registers would otherwise need (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -871,9 +880,11 @@ The partitions are tested where they stand, by the top bench, and each copy of t
 
 The last misses of a routed level are repaired by an ECO round on its filled database (``flow/eco.tcl``), which ``make`` runs between the finish stage (``8_finish``) and the level's final database.
 The round reads the finish stage's extraction, which gives the same worst hold slack as sign-off's.
-It first swaps the cells of failing hold paths to their slower Vt twins, whose layouts differ only in the Vt layers, so the routing is kept.
-Only when setup or hold still fails are new cells placed, and their nets and the nets that pass over them routed again.
+It first swaps every cell of a failing setup path to its faster Vt twin while hold keeps its floor, and then the cells of failing hold paths to their slower twins while setup keeps its floor; a twin's layout differs only in its Vt layers, so the routing is kept.
+Only when setup, hold, slew or load still fails are new cells placed, and their nets and the nets that pass over them routed again, with global route capped at the route stage's number of passes.
 On the bank group 72 swaps took hold from -6.0 to +3.6 ps and left setup at +32.3 ps (run r23).
+On the compress partition 63 faster and 94 slower cells took setup from -65.0 to +13.6 ps and hold to +0.5 ps at the finish stage's extraction (run r25).
+Its band is too dense for the detailed router to take new cells on the routed database: two rounds with new cells (165 clock buffers that split its long leaves, and 47 repair and hold buffers) each stopped after about an hour with DRT-1231 on one flop pin, so that partition is repaired by swaps alone, and its data slew misses stay listed.
 
 The top bench prints three figures, which the top's configuration bounds.
 

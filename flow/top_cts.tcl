@@ -128,6 +128,134 @@ global_connect
 # chains by clock leaf
 source $::env(FLOW_DIR)/top_scan_restitch.tcl
 
+# detours round the bank groups
+# The top has no horizontal layer over a bank group, so a net between two of the channels that
+# separate the bank groups must run through the middle channel below them. The placer and the tree
+# builder see only distance, and put some nets' cells at mid-height in two such channels, with
+# every L and Z route between them across a bank group. Global route then failed to take them round
+# through the middle channel, and left 570 tracks of overflow on M6 after 35 passes. Each such net
+# gets a buffer at the foot of its driver's channel, and each other channel that it reaches gets a
+# buffer at its own foot, fed from the first, so that every wire of the net runs along a channel.
+# The buffers drive legs of about 90 um, so they are BUFx12f, and they are kept from timing repair,
+# which would take them out again.
+set group_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vrf_bank_group"} {
+    set box [$inst getBBox]
+    lappend group_boxes [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+set group_boxes [lsort -integer -index 0 $group_boxes]
+set row_bottom [lindex $group_boxes 0 2]
+set detour_y [expr {$row_bottom - int(3.0 * $units)}]
+# Pins above the bank row's bottom edge can reach the middle channel only along their own channel,
+# and global route does not search far enough outside a net's bounding box to find it: a net
+# between two channels 6 um above the edge stayed across the bank group. A channel is numbered by
+# the bank groups west of it.
+set detour_height $row_bottom
+proc channel_of {x} {
+  global group_boxes
+  set index 0
+  foreach box $group_boxes {
+    if {$x >= [lindex $box 1]} {
+      incr index
+    }
+  }
+  return $index
+}
+proc channel_centre {index} {
+  global group_boxes block
+  set west [expr {$index == 0 ? [[$block getDieArea] xMin] : [lindex $group_boxes [expr {$index - 1}] 1]}]
+  set east [expr {$index == [llength $group_boxes] ? [[$block getDieArea] xMax] : [lindex $group_boxes $index 0]}]
+  expr {($west + $east) / 2}
+}
+proc detour_buffer {master net x name} {
+  global block detour_y
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $detour_y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $out
+}
+set detours 0
+set detour_buffers 0
+set clock_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver ""
+  set remote {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  # A driver low in the middle channel reaches every channel along it.
+  if {$driver eq ""} {
+    continue
+  }
+  lassign $driver driver_x driver_y
+  if {$driver_y <= $detour_height} {
+    continue
+  }
+  set home [channel_of $driver_x]
+  foreach load $loads {
+    lassign $load iterm x y
+    set channel [channel_of $x]
+    if {$y > $detour_height && $channel != $home} {
+      dict lappend remote $channel $iterm
+    }
+  }
+  if {[dict size $remote] == 0} {
+    continue
+  }
+  # A net of the clock tree gets no buffers of its own, since in a trial with them the branches
+  # behind them came up to 300 ps late and hold repair needed 6,798 buffers. The tree's own buffer
+  # at the far end moves to the foot of its channel instead, and its branch runs up the channel.
+  if {[$net getSigType] eq "CLOCK"} {
+    dict for {channel iterms} $remote {
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+          puts "clock net [$net getName] reaches [$inst getName] across a bank group"
+          continue
+        }
+        $inst setLocation [expr {[channel_centre $channel] - [$master getWidth] / 2}] $detour_y
+        $inst setPlacementStatus PLACED
+        incr clock_moves
+      }
+    }
+    incr detours
+    continue
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set feed [detour_buffer $master $net [channel_centre $home] detour_$detour_buffers]
+  incr detour_buffers
+  dict for {channel iterms} $remote {
+    set out [detour_buffer $master $feed [channel_centre $channel] detour_$detour_buffers]
+    incr detour_buffers
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  incr detours
+}
+puts "nets taken round the bank groups: $detours, with $detour_buffers buffers and $clock_moves clock buffers moved"
+global_connect
+
 # constraints with the tree
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -22,3 +22,15 @@ set clock_cluster_diameter 20.0
 # the port, was reached at 313 ps (slow), and with a BUFx12 every 100 um at 212 ps.
 set partition_spine_buffer BUFx12_ASAP7_75t_L
 set partition_spine_distance 100.0
+
+# routing
+# The top's own cells fill the south channel under the compress partition, and some of its nets
+# join cells in two of the channels between bank groups, where the top has no horizontal layer over
+# the bank group between them and global route must take them round through the middle channel.
+# With the common reserve (half of M2, 0.4 of M3, 0.15 above) the first global route after the tree
+# needed 35 extra passes (15 minutes) to clear its overflow, and the incremental route after hold
+# repair had not finished after 110 minutes (run r24). With a quarter of every layer held back,
+# M6 had too little room left for those detours: 35 passes left 635 tracks of overflow on M6, and
+# with overflow allowed, and so only 10 passes, 1,540 tracks. The reserve on M2 and M3 is therefore
+# that of global route after placement, and above them that of the common reserve.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
