@@ -508,13 +508,13 @@ In run r26 this took 20 nets round, with 20 buffers and 9 clock buffers moved, a
      - 48.9 ps
      - routed and extracted (run r21)
    * - ``vrf_compress``
-     - 278.3 ps
-     - 122.6 ps
-     - after the tree (run r20)
+     - 301.4 ps
+     - 92.0 ps
+     - routed and extracted, after the ECO round (run r25)
    * - ``palisade_vrf``
-     - not built
-     -
-     -
+     - 459.5 ps (partitions' flops 472.1 ps, within 52.8 ps)
+     - 206.5 ps
+     - routed and extracted, before the ECO round (run r26)
 
 The compress partition's ungated registers (grant, control and bank valid outputs, about 300 flops) arrive up to 100 ps after its gated lane registers, and ``-balance_levels`` did not change that.
 Its leaf clusters also stretch along the band: 45 leaf nets span more than 40 um, up to 172 um, and their 881 clock pins miss sign-off's 60 ps slew limit at the typical corner, by up to 183 ps (run r25).

@@ -13,7 +13,7 @@ The routed compress partition is in `doc/images/vrf_compress_routed.png`, and th
 
 The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
 The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
-The layout figures come from the runs recorded in `runs/`, all on the frozen RTL: the bank group signed off at commit 366ad56 (r23), the compress partition routed with the flow of a0da3dd and finished with that of 366ad56, without its ECO round (r22), and the top's tree in a scratch build at 366ad56 (r24).
+The layout figures come from the runs recorded in `runs/`, all on the frozen RTL: the bank group signed off at commit 366ad56 (r23, its ECO round repeated unchanged by the flow of ccc5abd), the compress partition routed with the flow of a0da3dd, finished with that of 366ad56 (r22) and repaired by Vt swaps with that of ccc5abd (r25), and the top routed with the flow of 90b980c on the compress partition's views from before that repair (r26).
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -24,29 +24,32 @@ Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` n
 | `bench_read_latency_cycles` | 6 | | | 5 |
 | utilisation as placed | 53%, 50% | 53.0% (r11) | 49.2% (r22) | |
 | top channel width | at most 12 um | | | 11.2 um (`make check-floorplan-levels`) |
-| SLVT share | at most 25% | 0%, routed (`make check-vt`) | 0%, routed (`make check-vt`) | 0% at the tree (r24) |
-| global route overflow | none | none (r21) | none after the tree (r22) | none after the tree (r24) |
-| router markers | 0 | 0 (r21) | 0 (r22) | not routed |
-| setup | 0 ps or more | +32.3 ps, sign-off (r23) | -65.0 ps, sign-off (r22) | +1.9 ps at the tree (r24, compress view estimated) |
-| hold | 0 ps or more | +3.6 ps, sign-off (r23) | -5.9 ps (func), -36.6 ps (shift inputs), sign-off (r22) | -79.2 ps on scan-in paths after repair at global route (r24) |
-| static IR drop | 1% a level | 0.25% (r23, estimate) | pass, sign-off (r22, estimate) | not measured |
-| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 91.9 ps about 301.5 ps (r22) | 144.3 ps about 465.8 ps (r24) |
-| DRC, LVS | no class beyond a stock block's | pass (r23) | pass (r22) | no GDS yet |
-| scan shift | every chain | 3 chains pass, routed (`make scan-sim`) | 3 chains pass, routed (`make scan-sim`) | placed only |
-| `signoff` whole run | SIGNOFF PASS | PASS (r23) | FAIL on slack, electrical and clocks (r22) | not run |
+| SLVT share | at most 25% | 0%, final (`make check-vt`) | 0.18%, final (`make check-vt`) | 0%, routed (`make check-vt`) |
+| global route overflow | none | none (r21) | none after the tree (r22) | none after the tree (r26) |
+| router markers | 0 | 0 (r21) | 0 (r22) | 0 (r26) |
+| setup | 0 ps or more | +32.3 ps, sign-off (r23) | +6.1 ps, sign-off (r25) | -46.0 ps, routed, before its ECO round (r26) |
+| hold | 0 ps or more | +3.6 ps, sign-off (r23) | -7.8 ps (SS), -3.1 ps (FF) at 42 inputs, sign-off (r25) | -24.7 ps, routed, before its ECO round (r26) |
+| static IR drop | 1% a level | 0.25% (r23, estimate) | pass, sign-off (r25, estimate) | not measured |
+| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 92.0 ps about 301.4 ps (r25) | 206.5 ps about 459.5 ps, routed (r26) |
+| clock-pin slew at TT | at most 60 ps | pass (r23) | 243.5 ps, 878 pins over (r25) | not measured |
+| DRC, LVS | no class beyond a stock block's | pass (r23) | pass (r25) | no GDS yet |
+| scan shift | every chain | 3 chains pass, routed (`make scan-sim`) | 3 chains pass, routed (`make scan-sim`) | see Status |
+| `signoff` whole run | SIGNOFF PASS | PASS (r23) | OPEN on slack (hold), clocks and electrical (r25) | not run |
 
 ## Status
 
-Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL (frozen), the self-checking testbench with coverage and mutants passing at every level, the flow through routing, fill, the ECO round, GDS and timing views for the partitions, and the top's clock tree.
+Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL (frozen), the self-checking testbench with coverage and mutants passing at every level, the flow through routing, fill, the ECO round, GDS and timing views for the partitions, and the top's tree and detailed route.
 The bank group is signed off: `signoff run signoff/vrf_bank_group.toml` gives SIGNOFF PASS, and its figures stand in `runs/signoff.csv` (r23).
-The compress partition, with its crossbar now gathered by chains along the band, routes with no router marker and has a whole sign-off run on record that passes every check but timing, slew and clocks (r22).
+The compress partition passes every check but hold at 42 inputs, clocks and electrical after its ECO round by Vt swaps (r25).
+The top routes with no router marker, now that its tree stage takes the nets between two bank-group channels round through the middle channel (r26).
 CI passes.
 
 Open, most important first:
 
-1. The top is not routed. Its tree balances the partitions within 16 ps (r24), but its own chains are not stitched again by clock leaf after the tree, and after repair at global route its scan-in paths still miss hold by up to 79 ps; its route stage's global routes take about 15 minutes each.
-2. The compress partition misses setup by 65.0 ps on the grant's path to a clock-gate enable, hold at its inputs in shift mode (its shift constraints lack the 30 ps input budget of the functional mode), the data slew limit on 31 pins and the clock slew limit on 881 clock pins (r22); the ECO round has not run on it.
-3. Flat timing and the assembled top's scan shift need the routed top, `make signoff` has not run end to end, and revision B is not started.
+1. The top's ECO round, GDS and whole sign-off run are not on record: its ECO round routes 1,815 nets again, and its detailed route was still running when these figures were taken (r26). Flat timing and the assembled top's scan shift wait for its final database.
+2. The compress partition's tree has leaves stretched along the band up to 172 um, so 878 clock pins miss the 60 ps slew limit at the typical corner and three port registers the port skew; the tree must be built again with short leaves and the partition routed again (r25). Its 31 data-slew misses and 42 input hold misses (-7.8 ps at SS, a difference between the ECO round's timing and sign-off's that is not traced) stay, since the routed band took no new cells (DRT-1231 twice, r25).
+3. The top was built on the compress partition's views from before its ECO round, so `make` rebuilds the top's back end on the current views; the top's own flops spread over 206.5 ps after routing.
+4. `make signoff` has not run end to end, and revision B is not started.
 
 The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
 The misses that are allowed to land stand in `signoff/pending` with their figures.
