@@ -51,6 +51,8 @@ The compress partition's shift-mode constraints now give its inputs the same 30 
 
 What is left.
 The clock-pin slew needs a tree whose leaves stay short along the band, which means building the partition's tree again and routing it again (about four hours for the route alone, r22).
+The tree builder's own clustering does not give that here: on the partition's global route database (r22), with the tree alone built again in a scratch session and the leaf nets' sink spans measured, clusters of 40 sinks within 20 um left 73 leaf nets spanning more than 40 um, 30 within 15 um left 81, and 20 within 10 um left 74, and in all three the two leaves of the ungated register tree spanned 172 um.
+The split of r25's first round, done in the tree stage before routing, is the candidate.
 The 31 slew violations at the slow corner need new buffers or larger cells, and so a routing change that this database did not take.
 
 Sign-off.

@@ -74,3 +74,17 @@ The worst setup path runs from the command queue's write pointer to its write ta
                             -46.0   slack (VIOLATED)
 
 The write pointer selects among the 24 queue entries' targets through a fanout tree of placement buffers, and the last of them drives a 272 ps slew across the command queue's region.
+
+Scan shift.
+``make scan-sim`` on the routed top (its finish stage's database) with the partitions' final databases flushed a pattern through all 16 chains of the assembled top, each running through the partitions' chains:
+
+.. code-block:: text
+
+   palisade_vrf: scan shift on build/palisade_vrf/8_finish.odb
+   PASS chain 0: 1766 flops, the pattern arrives after 1766 shifts, not inverted
+   ...
+   PASS chain 15: 83 flops, the pattern arrives after 83 shifts, inverted
+   SCAN SHIFT PASS: 16 chains, 3591 cycles
+
+The bank group's and the compress partition's final databases passed with 3 chains each.
+``make check-vt`` found no SLVT cell in the routed top, 35 (0.18%) in the compress partition and none in the bank group.

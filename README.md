@@ -33,7 +33,7 @@ Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` n
 | clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 92.0 ps about 301.4 ps (r25) | 206.5 ps about 459.5 ps, routed (r26) |
 | clock-pin slew at TT | at most 60 ps | pass (r23) | 243.5 ps, 878 pins over (r25) | not measured |
 | DRC, LVS | no class beyond a stock block's | pass (r23) | pass (r25) | no GDS yet |
-| scan shift | every chain | 3 chains pass, routed (`make scan-sim`) | 3 chains pass, routed (`make scan-sim`) | see Status |
+| scan shift | every chain | 3 chains pass, final (`make scan-sim`) | 3 chains pass, final (`make scan-sim`) | 16 chains through the partitions pass, routed top before its ECO round (`make scan-sim`) |
 | `signoff` whole run | SIGNOFF PASS | PASS (r23) | OPEN on slack (hold), clocks and electrical (r25) | not run |
 
 ## Status
@@ -46,7 +46,7 @@ CI passes.
 
 Open, most important first:
 
-1. The top's ECO round, GDS and whole sign-off run are not on record: its ECO round routes 1,815 nets again, and its detailed route was still running when these figures were taken (r26). Flat timing and the assembled top's scan shift wait for its final database.
+1. The top's ECO round, GDS and whole sign-off run are not on record: its ECO round routes 1,815 nets again, and its detailed route was still running when these figures were taken (r26). Flat timing waits for its final database.
 2. The compress partition's tree has leaves stretched along the band up to 172 um, so 878 clock pins miss the 60 ps slew limit at the typical corner and three port registers the port skew; the tree must be built again with short leaves and the partition routed again (r25). Its 31 data-slew misses and 42 input hold misses (-7.8 ps at SS, a difference between the ECO round's timing and sign-off's that is not traced) stay, since the routed band took no new cells (DRT-1231 twice, r25).
 3. The top was built on the compress partition's views from before its ECO round, so `make` rebuilds the top's back end on the current views; the top's own flops spread over 206.5 ps after routing.
 4. `make signoff` has not run end to end, and revision B is not started.
