@@ -77,3 +77,6 @@ r22,vrf_compress,7_route pass 8,,,,,27,,19933,,0.0
 r22,vrf_compress,7_route pass 9,,,,,0,,19933,,0.0
 r25,vrf_compress,final (Vt swaps only),13.6,0.0,0.5,,0,,19933,,0.2
 r25,vrf_compress,sign-off,6.1,,-7.8,,0,2991.7,,,0.2
+r26,palisade_vrf,6_cts,16.9,0.0,-15.8,,,2782.9,17355,87.4,0.0
+r26,palisade_vrf,7_grt,-17.4,-83.8,-6.9,0,,2984.1,20050,87.8,0.0
+r26,palisade_vrf,8_finish,-46.0,-274.0,-24.7,,0,,20050,,0.0
