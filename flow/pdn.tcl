@@ -34,10 +34,13 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # partitions
 # At the top, the core grid's M7 straps run across the partitions, and a grid of connections alone
 # lands them on each partition's M6 supply pins. Straps of the partitions' own would stand apart
-# from the core grid.
+# from the core grid. The grid's halo round a partition may be narrower than the placement halo
+# (partition_grid_halo): the core grid's M5 straps stop at it, and a rail row whose via stack would
+# cross it is left off them.
 if {[llength $partition_blackboxes] > 0} {
+  set grid_halo [expr {[info exists partition_grid_halo] ? $partition_grid_halo : $macro_halo}]
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_blackboxes \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -21,6 +21,14 @@ set axi_port_rows 4.05
 
 # power grid
 set supply_pin_layer M7
+# With the grid's halo at the placement halo of 1 um, the core grid's M5 straps in the middle channel
+# stopped one rail row short of the partitions on each side, since the via stack onto the outermost
+# VSS rail would have crossed the halo by a few nanometres. Those two VSS rails, one of them under
+# the row of clock buffers at the foot of the second bank channel, were then fed only along M1 and
+# M2 from the die's ends, 340 and 86 um away, and sign-off read a static drop of 8.77% on VSS there
+# (run r33). At 0.5 um every rail row meets an M5 strap of its net at least every 20 um (a trial on
+# the same floorplan).
+set partition_grid_halo 0.5
 
 # placement
 set place_density 0.60
