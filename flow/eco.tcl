@@ -23,6 +23,18 @@ set units [$block getDbUnitsPerMicron]
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/8_finish.spef
 }
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks from the
+# arrivals at the time it is read, and load.tcl reads it before any parasitics. On the top's routed
+# database of run r33, the register picked that way is clocked at 353.8 ps at the fast corner with
+# the routed parasitics, 55.7 ps after the mean of 298.1 ps, so the round read the inputs' worst
+# hold slack as -3.9 ps; read again after the parasitics, the SDC picks a register at 292.7 ps and
+# the same slack reads -60.9 ps, where sign-off read -54.9 ps. A level that sets
+# port_budgets_after_parasitics reads the SDC again here. The partitions, whose sign-off runs
+# passed with the round as it was, leave it unset.
+if {[info exists port_budgets_after_parasitics] && $port_budgets_after_parasitics} {
+  read_sdc $::env(SDC_FILE)
+  set_false_path -from [get_ports scan_en]
+}
 
 # An ECO round records every cell's master and place, makes its edits, legalises only the new and
 # resized cells, and routes again only the nets that the edits touch.

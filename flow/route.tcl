@@ -48,6 +48,13 @@ global_route {*}$allow_congestion -congestion_iterations $first_iterations -cong
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks from the
+# arrivals at the time it is read; the stage's first reading had no parasitics at all. A level that
+# sets port_budgets_after_parasitics reads it again with these (see the ECO round).
+if {[info exists port_budgets_after_parasitics] && $port_budgets_after_parasitics} {
+  read_sdc $::env(SDC_FILE)
+  set_false_path -from [get_ports scan_en]
+}
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement

@@ -82,6 +82,117 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
+# tree buffers beside their loads
+# The tree builder places each level's buffers at the centres of an H-tree drawn over the die, most
+# of which the partitions cover, and legalisation leaves them in the nearest channel. At the top the
+# register tree's four second-level buffers stood at mid-height in the channel east of the third bank
+# group, up to 90 um from every one of their loads in the south and middle channels, and their nets,
+# with the repeaters that the tree builder put on them, made the flops of the south channel and of
+# the east strip up to 100 ps later than the mean at global route (run r33). Each buffer whose loads
+# are all buffers or clock gates moves to the median of its loads and of its own driver (between
+# the two middle ones for an even count, so that a repeater stands halfway), which minimises the
+# wire length of both of its nets, and then out of any partition to the nearest
+# channel; three passes let the moves settle, one level against the next. The leaf buffers, which
+# the tree builder placed among their flops, stay.
+proc centre_clock_buffers {halo_um passes {keep_channel 0} {leaves 0}} {
+  global block units partition_blackboxes detour_height
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set margin [expr {int(($halo_um + 0.5) * $units)}]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set distance 0.0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set xs {}
+      set ys {}
+      set loads_ok 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+          continue
+        }
+        if {[$master isBlock] || (!$leaves && ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]])} {
+          set loads_ok 0
+          break
+        }
+        if {[dummy_load $inst]} {
+          continue
+        }
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {!$loads_ok || $driver eq "" || ![llength $xs] \
+            || ![regexp {^BUF} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL"} {
+        continue
+      }
+      set source ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [iterm_centre $iterm]
+        }
+      }
+      if {$source eq ""} {
+        foreach bterm [$input getBTerms] {
+          set box [$bterm getBBox]
+          set source [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {$source ne ""} {
+        lappend xs [lindex $source 0]
+        lappend ys [lindex $source 1]
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set low [expr {([llength $xs] - 1) / 2}]
+      set high [expr {[llength $xs] / 2}]
+      set x [expr {([lindex $xs $low] + [lindex $xs $high]) / 2}]
+      set y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2}]
+      foreach box [concat $boxes $boxes] {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set best [lindex [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] \
+            [list [expr {$x1 - $x}] $x1 $y] [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]] 0]
+          lassign $best - x y
+        }
+      }
+      set x [expr {max([$core xMin], min([$core xMax], $x))}]
+      set y [expr {max([$core yMin], min([$core yMax], $y))}]
+      set master [$driver getMaster]
+      lassign [iterm_centre [$driver findITerm A]] old_x old_y
+      # After the detours, a buffer above the bank row stays in its own channel.
+      if {$keep_channel && ($old_y > $detour_height || $y > $detour_height) \
+            && [channel_of $old_x] != [channel_of $x]} {
+        continue
+      }
+      set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+      $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $driver setPlacementStatus PLACED
+      dict set moved [$driver getName] 1
+    }
+    puts [format "tree buffers beside their loads, pass %d: %d buffers, moved %.1f um in all" \
+      $pass [dict size $moved] [expr {$distance / $units}]]
+  }
+}
+centre_clock_buffers $macro_halo 3
+
 # partition feed
 # The five clk pins face the middle channel, level with the clk port, so they hang on a spine of
 # buffers that runs east along the channel from the port. Each pin joins the net of the spine buffer
@@ -322,12 +433,23 @@ proc isolate_branch_flops {master_name} {
 isolate_branch_flops [lindex $clock_buffers 0]
 global_connect
 
+# The leaf splits left each old leaf buffer where its flops were, now driving the new buffers at
+# the runs' centres: up to 40 um away along the channel and back, which made the event counters in
+# the second bank channel the latest flops at global route, 62 ps after the mean (a trial on the
+# placement of run r33). And a leaf buffer that the detours took to the foot of its channel drove
+# its flops 90 um up the channel, on the signal layers that global route gives a leaf net, so that
+# its 8 read-port flops' clock pins had slews of up to 231 ps at TT in sign-off (run r33). The
+# buffers, the leaf buffers too, move beside their loads again, this time within their own
+# channel, so as not to undo the detours.
+centre_clock_buffers $macro_halo 2 1 1
+
 # constraints with the tree
-# Port delays now count from the mean arrival at the registers.
+# Port delays now count from the register nearest the mean arrival, which the SDC picks from the
+# arrivals at the time it is read, so the parasitics come first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_false_path -from [get_ports scan_en]
-estimate_parasitics -placement
 
 # arrival at the flops
 # The partitions' flops are counted at their clk pin's arrival plus their insertion delay. The top's
@@ -366,6 +488,71 @@ proc delay_pins {iterms x y name} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -location [list $x $y] -buffer_name $name
   estimate_parasitics -placement
 }
+
+# early leaves
+# After the moves above, the leaves of the tree's branch that stands in the third bank channel
+# (x = 260 um) were still reached 60 to 70 ps before the mean at this stage, and 80 to 90 ps before
+# it at global route, where the mean rises with the wires of the longer branches (a trial on the
+# placement of run r33). A leaf net whose flops are clocked more than clock_leaf_early_ps before
+# the mean of the clock's flops gets delay buffers ahead of its own buffer, one at a time, until it
+# is within half of that.
+proc net_flop_arrival {net clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm [lindex [leaf_flop_pins $net] 0] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $found $clock slow]} {
+      lappend times [expr {[dict get $found $clock slow] * 1e12}]
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  mean $times
+}
+proc delay_early_leaves {clock early_ps} {
+  global block units
+  set target [top_flop_arrival $clock]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![llength [lindex [leaf_flop_pins $net] 0]]} {
+      continue
+    }
+    set arrival [net_flop_arrival $net $clock]
+    if {$arrival ne "" && $arrival < $target - $early_ps} {
+      lappend leaves [list $net $arrival]
+    }
+  }
+  set count 0
+  foreach leaf $leaves {
+    lassign $leaf net arrival
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      puts [format "early leaf %s at %.1f ps has no buffer of its own, left as it is" [$net getName] $arrival]
+      continue
+    }
+    set pin [$driver findITerm A]
+    lassign [iterm_centre $pin] x y
+    set first $arrival
+    set added 0
+    while {$added < 4 && $arrival < $target - $early_ps / 2.0} {
+      delay_pins [list $pin] [expr {double($x) / $units}] [expr {double($y) / $units}] clkbuf_early_$count
+      set arrival [net_flop_arrival $net $clock]
+      incr added
+      incr count
+    }
+    puts [format "early leaf %s: %.1f ps to %.1f ps against a mean of %.1f ps, %d delay buffers" \
+      [$net getName] $first $arrival $target $added]
+  }
+  puts "early leaves of $clock: [llength $leaves], delay buffers $count"
+}
+delay_early_leaves clk $clock_leaf_early_ps
 
 # branch roots
 # The clk port drives only two buffers beside it, and every partition pin hangs on the spine through
@@ -433,8 +620,11 @@ if {$spread > 2 * $clock_insertion_tolerance_ps} {
 
 # timing repair at both corners
 # The platform bars the HB delay cells with every other *xp* cell. Hold repair may use them, because
-# one of them replaces several buffers on each of the short scan-in paths.
+# one of them replaces several buffers on each of the short scan-in paths. The delays above moved
+# the registers' mean arrival, so the SDC picks its reference register again.
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

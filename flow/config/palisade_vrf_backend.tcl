@@ -20,6 +20,8 @@ set clock_cluster_diameter 20.0
 # its leaves are cut into runs the same way.
 set clock_leaf_max_sinks 20
 set clock_leaf_max_span_um 30.0
+# A leaf reached more than this before its clock's mean gets delay buffers (flow/top_cts.tcl).
+set clock_leaf_early_ps 30.0
 
 # partition feed
 # The spine's stages set the earliest arrival at the partitions, and through them the whole tree's
@@ -66,3 +68,8 @@ set route_incremental_iterations 20
 # third pass still had 637. The round therefore repairs the top by Vt swaps alone, and what they
 # leave stays listed, until the route stage leaves less for the round to do.
 set eco_new_cells 0
+
+# port budgets
+# The route stage and the ECO round read the SDC again once parasitics are loaded, so that the port
+# budgets count from the register that is nearest the mean with them (flow/eco.tcl).
+set port_budgets_after_parasitics 1
