@@ -202,6 +202,7 @@ set routed [dict create {*}[read $channel]]
 close $channel
 set markers [dict get $routed drc_markers]
 set antenna_nets [dict get $routed antenna_nets]
+set marker_report $level_dir/7_route_drc.rpt
 set added 0
 set rerouted 0
 
@@ -404,8 +405,39 @@ if {$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
   set_dont_use [get_lib_cells $hold_cells]
   legalise_changed $before
   lassign [route_round $before {} timing] markers antenna_nets timing_added timing_rerouted
+  set marker_report $eco_dir/timing_route_drc.rpt
   incr added $timing_added
   incr rerouted $timing_rerouted
+}
+
+# router markers that the route stage left
+# The top's detailed route ends some runs with a few shorts where wires to the compress partition's
+# east-edge pins meet the partition's M5 and M6 obstruction, which its later passes cleared in runs
+# r33 and r34 (in r34 four stood from pass 6 to pass 27). Should any be left after the last pass,
+# the nets that the last report names lose their wires and are routed again along their guides,
+# alone, in a round like the timing round's, with no cell changed.
+if {$markers > 0} {
+  set marker_nets {}
+  set channel [open $marker_report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [lrange [split [string trim $line]] 1 end] {
+        if {[regexp {^net:(.+)$} $source -> name] && [set net [$block findNet $name]] ne "NULL"} {
+          dict set marker_nets $name $net
+        }
+      }
+    }
+  }
+  close $channel
+  puts "nets named by the route stage's markers: [join [dict keys $marker_nets] {, }]"
+  if {![dict size $marker_nets]} {
+    error "$marker_report gives $markers markers but names no net of the design"
+  }
+  remove_fillers
+  set before [placement_snapshot]
+  global_route -start_incremental
+  lassign [route_round $before [dict values $marker_nets] markers] markers antenna_nets - marker_rerouted
+  incr rerouted $marker_rerouted
 }
 puts "router markers: $markers, antenna violations: $antenna_nets"
 
