@@ -499,6 +499,13 @@ The tree stage therefore gives each such signal net a ``BUFx12f`` at the foot of
 A net of the clock tree gets no buffers of its own, because in a trial with them the branches behind them came up to 300 ps late and hold repair needed 6,798 buffers; the tree's own buffer at the far end moves to the foot of its channel instead.
 In run r26 this took 20 nets round, with 20 buffers and 9 clock buffers moved, and global route after the tree then ended without overflow after 12 passes.
 
+The tree builder places each level of its tree at the centres of an H-tree drawn over the whole die, most of which the partitions cover, and legalisation then leaves those buffers in the nearest channel.
+In run r33 the register tree's four second-level buffers stood at mid-height in the channel east of the third bank group, up to 90 um from all of their loads in the south and middle channels, and a ``BUFx24`` long-wire buffer stood in one of their nets; the command queue's flops in the strip east of the compress partition were clocked about 100 ps after the mean, and port skew and input hold failed at sign-off.
+The tree stage therefore moves every tree buffer whose loads are buffers or clock gates to the median of its loads and its own driver, and out of the partitions to the nearest channel, in three passes; after the detours and the leaf runs it moves the buffers again, leaf buffers too, but only within their own channel.
+A leaf that is then still reached more than 30 ps before the mean gets ``BUFx4`` delay cells ahead of its buffer, one at a time, until it is within 15 ps.
+In run r34 this left 4 of the 3,426 flops more than 62.5 ps from the mean at the tree stage, against 88 in r33, and 27 at global route, against 603.
+The port budgets count from the register nearest the mean arrival, which the SDC picks from the arrivals at the time it is read, so the top's tree stage, route stage and ECO round read it again once their parasitics are loaded.
+
 .. list-table::
    :header-rows: 1
 

@@ -99,3 +99,10 @@ r33,palisade_vrf,7_grt,-9.8,-27.9,4.2,0,0,2890.9,18814,87.6,0.0
 r33,palisade_vrf,8_finish,3.6,0.0,-11.4,,0,,18814,,0.0
 r33,palisade_vrf,final,8.9,0.0,-3.9,,0,7674.3,18814,95.6,0.1
 r33,palisade_vrf,sign-off,8.9,,-54.9,,,2780.0,,,0.1
+r34,palisade_vrf,6_cts,32.7,0.0,-15.8,,,2866.2,18480,87.6,0.0
+r34,palisade_vrf,7_grt,11.9,0.0,-2.8,0,0,2972.6,19904,87.7,0.0
+r34,palisade_vrf,8_finish,-7.0,-11.4,-6.1,,0,7674.3,19904,95.6,0.0
+r34,palisade_vrf,final,6.3,0.0,-2.1,,0,7674.3,19904,95.6,0.2
+r34,palisade_vrf,sign-off,6.3,,-3.5,,,2861.8,,,0.2
+r34,vrf_bank_group,sign-off,32.3,,3.6,,,2949.2,,,0.0
+r34,vrf_compress,sign-off,5.4,,2.7,,,3044.9,,,0.4
