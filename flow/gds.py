@@ -47,7 +47,12 @@ for cell in streamed.each_cell():
         print("error: cell %s is not placed" % cell.name)
         errors += 1
 
-streamed.write(out_file)
+# The stream carries no time stamps, so that an unchanged DEF gives the same bytes: the top's
+# sign-off compares each partition's GDS with the one that the partition's own run read.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+streamed.write(out_file, save_options)
 print("cells: %d, errors: %d" % (streamed.cells(), errors))
 if errors:
     raise SystemExit(1)
