@@ -177,9 +177,14 @@ proc centre_clock_buffers {halo_um passes {keep_channel 0} {leaves 0}} {
       set y [expr {max([$core yMin], min([$core yMax], $y))}]
       set master [$driver getMaster]
       lassign [iterm_centre [$driver findITerm A]] old_x old_y
-      # After the detours, a buffer above the bank row stays in its own channel.
-      if {$keep_channel && ($old_y > $detour_height || $y > $detour_height) \
-            && [channel_of $old_x] != [channel_of $x]} {
+      # After the detours, a buffer that would stand above the bank row stays in its own channel,
+      # since a net between two channels above the row runs across the bank group between them. A
+      # move down to the middle channel below the row is free: from there every channel is reached
+      # along its own length. The rule first also kept each buffer that stood above the row in its
+      # channel, and so left a leaf buffer of the command queue in the third bank channel, up to
+      # 87 um from its 15 flops in the middle channel, whose clock pins then missed the clock slew
+      # limit at TT by up to 16.4 ps in sign-off (run r34).
+      if {$keep_channel && $y > $detour_height && [channel_of $old_x] != [channel_of $x]} {
         continue
       }
       set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
@@ -590,18 +595,56 @@ foreach pin $partition_pins {
 # was latest before any delay. The target is held there, since a buffer of about 25 ps can carry a
 # branch past it and would otherwise raise it for the rest. Another round follows while a branch
 # is still early, because each buffer also changes the load on the net that it joins.
+# A buffer that would leave its branch further from the target than it was is taken out again, and
+# that branch gets no more: on the top's own registers one buffer adds about 41 ps, and on revision
+# B's placement it took them from 16.0 ps before the target to 25.3 ps after it, where the spread
+# check below stopped the stage.
+# The buffer is found as the driver of the branch's loads, since insert_buffer appends a number to
+# the name that it is given.
+proc undo_delay {iterms} {
+  set inst ""
+  foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    error "the delay buffer ahead of [[[lindex $iterms 0] getInst] getName] was not found"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  estimate_parasitics -placement
+}
 set arrivals [dict map {name branch} $branches {branch_arrival $name}]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set count 0
+set closest {}
 for {set round 0} {$round < 3} {incr round} {
   puts "round $round: [dict map {name arrival} $arrivals {format %.1f $arrival}]"
   set delayed 0
   dict for {name branch} $branches {
     lassign $branch iterms x y
     set arrival [dict get $arrivals $name]
-    for {set added 0} {$added < 24 && $arrival < $target - $clock_insertion_tolerance_ps} {incr added} {
+    for {set added 0} {$added < 24 && $arrival < $target - $clock_insertion_tolerance_ps \
+          && $name ni $closest} {incr added} {
       delay_pins $iterms $x $y clkbuf_delay_$count
-      set arrival [branch_arrival $name]
+      set delayed_arrival [branch_arrival $name]
+      if {abs($delayed_arrival - $target) > abs($arrival - $target)} {
+        undo_delay $iterms
+        puts [format "branch %s: a delay buffer would take it from %.1f to %.1f ps against a target of %.1f ps, so it is taken out" \
+          $name $arrival $delayed_arrival $target]
+        lappend closest $name
+        break
+      }
+      set arrival $delayed_arrival
       incr count
       incr delayed
     }

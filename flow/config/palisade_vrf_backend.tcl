@@ -73,3 +73,12 @@ set eco_new_cells 0
 # The route stage and the ECO round read the SDC again once parasitics are loaded, so that the port
 # budgets count from the register that is nearest the mean with them (flow/eco.tcl).
 set port_budgets_after_parasitics 1
+
+# hold at the partitions' inputs
+# The route stage repairs hold to route_hold_margin_ps with global-route parasitics. On the top of
+# run r34 the paths from scan_in[12] into the compress partition's scan_in[0] kept 5 ps there and
+# read -3.5 ps in sign-off with the routed parasitics, 8.5 ps less, and the ECO round's Vt swaps
+# could not mend them; linked flat, the same kind of path into the partition's first flop read a
+# further 8.7 ps worse than through the partition's timing view. The partitions' inputs therefore
+# get 12 ps more hold margin in the top's back end, through the SDC's flow-only switch.
+set ::partition_input_hold_margin_ps 12.0

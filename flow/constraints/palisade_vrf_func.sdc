@@ -16,6 +16,15 @@ set_clock_uncertainty -setup 65 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 35 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 35 -from [get_clocks aclk] -to [get_clocks clk]
 
+# Flow only: the top's back end gives the partitions' inputs more hold margin than its own flops, as an uncertainty
+# on the partitions' clk pins, which there replaces the clock's own. Sign-off leaves ::partition_input_hold_margin_ps
+# unset, and so times these pins with the clock's uncertainty alone.
+if {[info exists ::partition_input_hold_margin_ps]} {
+  set partition_clk_pins [get_pins {u_compress/clk u_bank_group_*/clk}]
+  set_clock_uncertainty -setup 40 $partition_clk_pins
+  set_clock_uncertainty -hold [expr {10 + $::partition_input_hold_margin_ps}] $partition_clk_pins
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
