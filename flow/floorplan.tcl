@@ -140,8 +140,22 @@ if {[llength $partition_blackboxes] > 0} {
   set core_height [expr {floor(($below_reserve - $core_margin) / $row_height) * $row_height}]
   set north_reserve [expr {$revision_b_cut / (1 - $revision_b_cut) * ($core_margin + $core_height) + $north_spare}]
   set north_reserve [expr {ceil($north_reserve / $row_height) * $row_height}]
+  # Revision B gives up the north strip: its die is revision A's, cut from the north to
+  # 1 - revision_b_cut of its height and down to the row grid, and its reserve is what remains.
+  set height_a [expr {$core_margin + $core_height + $north_reserve}]
+  set height_b [expr {floor((1 - $revision_b_cut) * $height_a / $row_height + 1e-9) * $row_height}]
+  set reserve_b [expr {$height_b - $core_margin - $core_height}]
+  if {$reserve_b < 0} {
+    error [format "revision B's die of %.2f um ends below the core's top at %.2f um" $height_b \
+      [expr {$core_margin + $core_height}]]
+  }
+  puts [format "die height: revision A %.2f um, revision B %.2f um (cut %.2f um, %.2f%%), north reserve %.2f and %.2f um" \
+    $height_a $height_b [expr {$height_a - $height_b}] [expr {100.0 * ($height_a - $height_b) / $height_a}] \
+    $north_reserve $reserve_b]
+  if {[info exists revision] && $revision eq "B"} {
+    set north_reserve $reserve_b
+  }
   lay_out $core_height $north_reserve
-  puts [format "north reserve %.2f um, revision B cut %.2f um" $north_reserve [expr {$revision_b_cut * $die_height}]]
 } elseif {[info exists die_height]} {
   lay_out [expr {$die_height - 2 * $core_margin}]
 } else {

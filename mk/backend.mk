@@ -16,11 +16,17 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: partitions-backend \
 	$(foreach level,$(BACKEND_PARTITIONS),$(addprefix $(level)-,cts route finish final gds views))
 
+# Revision B of the top (palisade_vrf_b) is the design palisade_vrf with its constraints; its own
+# settings and plan read revision A's, which its stages therefore also depend on.
+level_base = $(if $(filter palisade_vrf_b,$(1)),palisade_vrf,$(1))
+level_extra = $(if $(filter palisade_vrf_b,$(1)),flow/config/palisade_vrf.tcl flow/config/palisade_vrf_backend.tcl flow/plan/palisade_vrf.tcl)
+
 backend_session = flow/stage.tcl flow/load.tcl flow/platform.tcl flow/report.tcl flow/clock_report.tcl \
-	flow/config/$(1).tcl flow/config/$(1)_backend.tcl flow/config/backend.tcl flow/constraints/$(1)_func.sdc
+	flow/config/$(1).tcl flow/config/$(1)_backend.tcl flow/config/backend.tcl flow/constraints/$(call level_base,$(1))_func.sdc \
+	$(call level_extra,$(1))
 
 backend_env = LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow \
-	FLOW_THREADS=$(FLOW_THREADS) SDC_FILE=flow/constraints/$(1)_func.sdc
+	FLOW_THREADS=$(FLOW_THREADS) SDC_FILE=flow/constraints/$(call level_base,$(1))_func.sdc
 
 # one OpenROAD session; its log is kept and its tail shown when it fails
 define backend_openroad
@@ -34,7 +40,7 @@ endef
 # (at the top, with the partitions' LEFs and GDS as the fourth and fifth arguments)
 define backend_gds
 	@echo "$(1): gds $(3)"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(2) -rd out_file=$(3) \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(call level_base,$(1)) -rd def_file=$(2) -rd out_file=$(3) \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 			asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(4)" \
@@ -136,75 +142,81 @@ $(foreach level,$(BACKEND_PARTITIONS),$(eval $(call partition_view_rules,$(level
 # back end of the top
 # The clock tree balances the top's flops to the partitions' flops with the insertion delays that
 # the partitions' routed databases measure, so the top's back end needs routed partitions.
-top_level := palisade_vrf
-top_dir := $(FLOW_BUILD)/$(top_level)
-top_session = $(call backend_session,$(top_level)) \
+# Revision B (palisade_vrf_b) is built by the same rules, on the same partitions' views.
+TOP_LEVELS := palisade_vrf palisade_vrf_b
+top_session = $(call backend_session,$(1)) \
 	$(foreach partition,$(BACKEND_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(partition)/,$(partition).lef \
 		$(partition)_slow.lib $(partition)_fast.lib $(if $(filter routed,$(PARTITION_VIEWS)),final.metrics)))
-top_routed = $(if $(filter placed,$(PARTITION_VIEWS)),$(error $(top_level): the back end reads routed partitions, not PARTITION_VIEWS = placed))
-
-.PHONY: $(addprefix $(top_level)-,cts route finish final gds partition-views)
+top_routed = $(if $(filter placed,$(PARTITION_VIEWS)),$(error $(1): the back end reads routed partitions, not PARTITION_VIEWS = placed))
 
 $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(partition)/final.metrics): $(FLOW_BUILD)/%/final.metrics: $(FLOW_BUILD)/%/final.odb
-
-$(top_dir)/6_cts.hash: $(top_dir)/5_grt.odb flow/top_cts.tcl flow/clock_leaves.tcl $(top_session) flow-force
-	$(top_routed)
-	$(flow_hash)
-
-$(top_dir)/6_cts.odb: $(top_dir)/6_cts.hash
-	$(call backend_openroad,$(top_level),top_cts)
-	@head -4 $(top_dir)/6_cts.rpt
-	@cat $(top_dir)/6_cts.clock.rpt
-
-$(top_dir)/7_route.hash $(top_dir)/7_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
-$(top_dir)/7_route.hash: $(top_dir)/6_cts.odb flow/route.tcl $(top_session) flow-force
-	$(flow_hash)
-
-$(top_dir)/7_route.odb: $(top_dir)/7_route.hash
-	$(call backend_openroad,$(top_level),route)
-	@head -4 $(top_dir)/7_grt.rpt
-	@grep -E "^router markers" $(top_dir)/route.log
-
-$(top_dir)/8_finish.hash: $(top_dir)/7_route.odb flow/finish.tcl $(top_session) flow-force
-	$(flow_hash)
-
-$(top_dir)/8_finish.odb $(top_dir)/8_finish.spef &: $(top_dir)/8_finish.hash
-	$(call backend_openroad,$(top_level),finish)
-	@head -4 $(top_dir)/8_finish.rpt
-	@cat $(top_dir)/8_finish.clock.rpt
-
-$(top_dir)/final.hash $(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.spef: private FLOW_THREADS = $(ROUTE_THREADS)
-$(top_dir)/final.hash: $(top_dir)/8_finish.odb $(top_dir)/8_finish.spef flow/eco.tcl \
-		$(wildcard flow/config/$(top_level)_eco.tcl) $(top_session) flow-force
-	$(flow_hash)
-
-$(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.spef &: $(top_dir)/final.hash
-	$(call backend_openroad,$(top_level),eco)
-	@head -4 $(top_dir)/final.rpt
-	@grep -E "^(cells added|router markers)" $(top_dir)/eco.log
-	@cat $(top_dir)/final.clock.rpt
 
 # The partitions' own layouts replace their abstracts in the top's GDS. Their LEFs are named by
 # absolute path, since the DEF reader looks for a relative one beside the DEF and otherwise draws an
 # empty macro with only a warning.
 top_partition_lefs = $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef)
 top_partition_gds = $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(partition)/final.gds)
-$(top_dir)/final_gds.hash: $(top_dir)/final.def flow/gds.py $(top_partition_lefs) $(top_partition_gds) flow-force
-	$(flow_hash)
 
-$(top_dir)/final.gds: $(top_dir)/final_gds.hash
-	$(call backend_gds,$(top_level),$(top_dir)/final.def,$(top_dir)/final.gds,$(abspath $(top_partition_lefs)),$(top_partition_gds))
+define top_level_rules
+.PHONY: $(addprefix $(1)-,cts route finish final gds partition-views)
 
-$(top_level)-partition-views: $(foreach partition,$(BACKEND_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(partition)/,$(call partition_view_files,$(partition))))
-$(top_level)-cts: $(top_dir)/6_cts.odb
-$(top_level)-route: $(top_dir)/7_route.odb
-$(top_level)-finish: $(top_dir)/8_finish.odb
-$(top_level)-final: $(top_dir)/final.odb
-$(top_level)-gds: $(top_dir)/final.gds $(top_level)-partition-views
+$(FLOW_BUILD)/$(1)/6_cts.hash: $(FLOW_BUILD)/$(1)/5_grt.odb flow/top_cts.tcl flow/clock_leaves.tcl $(call top_session,$(1)) flow-force
+	$$(call top_routed,$(1))
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/6_cts.odb: $(FLOW_BUILD)/$(1)/6_cts.hash
+	$$(call backend_openroad,$(1),top_cts)
+	@head -4 $(FLOW_BUILD)/$(1)/6_cts.rpt
+	@cat $(FLOW_BUILD)/$(1)/6_cts.clock.rpt
+
+$(FLOW_BUILD)/$(1)/7_route.hash $(FLOW_BUILD)/$(1)/7_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/$(1)/7_route.hash: $(FLOW_BUILD)/$(1)/6_cts.odb flow/route.tcl $(call top_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.hash
+	$$(call backend_openroad,$(1),route)
+	@head -4 $(FLOW_BUILD)/$(1)/7_grt.rpt
+	@grep -E "^router markers" $(FLOW_BUILD)/$(1)/route.log
+
+$(FLOW_BUILD)/$(1)/8_finish.hash: $(FLOW_BUILD)/$(1)/7_route.odb flow/finish.tcl $(call top_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/8_finish.odb $(FLOW_BUILD)/$(1)/8_finish.spef &: $(FLOW_BUILD)/$(1)/8_finish.hash
+	$$(call backend_openroad,$(1),finish)
+	@head -4 $(FLOW_BUILD)/$(1)/8_finish.rpt
+	@cat $(FLOW_BUILD)/$(1)/8_finish.clock.rpt
+
+$(FLOW_BUILD)/$(1)/final.hash $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/8_finish.odb $(FLOW_BUILD)/$(1)/8_finish.spef flow/eco.tcl \
+		$(wildcard flow/config/$(1)_eco.tcl) $(call top_session,$(1)) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.hash
+	$$(call backend_openroad,$(1),eco)
+	@head -4 $(FLOW_BUILD)/$(1)/final.rpt
+	@grep -E "^(cells added|router markers)" $(FLOW_BUILD)/$(1)/eco.log
+	@cat $(FLOW_BUILD)/$(1)/final.clock.rpt
+
+$(FLOW_BUILD)/$(1)/final_gds.hash: $(FLOW_BUILD)/$(1)/final.def flow/gds.py $(top_partition_lefs) $(top_partition_gds) flow-force
+	$$(flow_hash)
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final_gds.hash
+	$$(call backend_gds,$(1),$(FLOW_BUILD)/$(1)/final.def,$(FLOW_BUILD)/$(1)/final.gds,$(abspath $(top_partition_lefs)),$(top_partition_gds))
+
+$(1)-partition-views: $(foreach partition,$(BACKEND_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(partition)/,$(call partition_view_files,$(partition))))
+$(1)-cts: $(FLOW_BUILD)/$(1)/6_cts.odb
+$(1)-route: $(FLOW_BUILD)/$(1)/7_route.odb
+$(1)-finish: $(FLOW_BUILD)/$(1)/8_finish.odb
+$(1)-final: $(FLOW_BUILD)/$(1)/final.odb
+$(1)-gds: $(FLOW_BUILD)/$(1)/final.gds $(1)-partition-views
+
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_level_rules,$(level))))
 
 # pictures of the routed layouts, committed under doc/images with this rule as their generator
 # The routing layers M2 to M7 (GDS layers 20 to 70) are drawn, each in a solid colour.
-LAYOUT_PICTURES := $(foreach level,$(BACKEND_PARTITIONS) palisade_vrf,doc/images/$(level)_routed.png)
+LAYOUT_PICTURES := $(foreach level,$(BACKEND_PARTITIONS) $(TOP_LEVELS),doc/images/$(level)_routed.png)
 
 .PHONY: pictures
 pictures: $(LAYOUT_PICTURES)

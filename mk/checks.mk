@@ -11,7 +11,8 @@
 # A level is checked on its newest placed or later database, unless DATABASE_<level> names another.
 
 CHECK_BUILD ?= build/checks
-CHECK_LEVELS := vrf_bank_group vrf_compress palisade_vrf
+CHECK_LEVELS := vrf_bank_group vrf_compress palisade_vrf palisade_vrf_b
+CHECK_TOPS := palisade_vrf palisade_vrf_b
 CHECK_PARTITIONS := vrf_bank_group vrf_compress
 CHECK_STAGES := final 8_finish 7_route 6_cts 5_grt 4_place
 CHECK_NETLISTS ?= $(CHECK_BUILD)/netlist
@@ -52,19 +53,23 @@ $(CHECK_BUILD)/cells.v: flow/checks/cell_models.tcl
 # partition for 12 to 14) and goes on through the top's own flops, so its length is the sum of both listings.
 scan_lengths_vrf_bank_group = awk '{ printf "%s%s", (NR > 1 ? "," : ""), $$2 }' $(CHECK_NETLISTS)/vrf_bank_group.lengths
 scan_lengths_vrf_compress = awk '{ printf "%s%s", (NR > 1 ? "," : ""), $$2 }' $(CHECK_NETLISTS)/vrf_compress.lengths
-scan_lengths_palisade_vrf = awk 'FILENAME ~ /\/palisade_vrf\.lengths$$/ { top[$$1] = $$2 } FILENAME ~ /\/vrf_bank_group\.lengths$$/ { bank[$$1] = $$2 } \
+scan_lengths_top = awk 'FILENAME ~ /\/$(1)\.lengths$$/ { top[$$1] = $$2 } FILENAME ~ /\/vrf_bank_group\.lengths$$/ { bank[$$1] = $$2 } \
 	FILENAME ~ /\/vrf_compress\.lengths$$/ { compress[$$1] = $$2 } \
 	END { for (c = 0; c < 16; c++) printf "%s%d", (c ? "," : ""), top[c] + (c < 12 ? bank[c % 3] : c < 15 ? compress[c - 12] : 0) }' \
-	$(addprefix $(CHECK_NETLISTS)/,palisade_vrf.lengths vrf_bank_group.lengths vrf_compress.lengths)
+	$(addprefix $(CHECK_NETLISTS)/,$(1).lengths vrf_bank_group.lengths vrf_compress.lengths)
+scan_lengths_palisade_vrf = $(call scan_lengths_top,palisade_vrf)
+scan_lengths_palisade_vrf_b = $(call scan_lengths_top,palisade_vrf_b)
 scan_defines_vrf_bank_group = -DSCAN_TOP=vrf_bank_group -DSCAN_CHAINS=3
 scan_defines_vrf_compress = -DSCAN_TOP=vrf_compress -DSCAN_CHAINS=3
 scan_defines_palisade_vrf = -DSCAN_TOP=palisade_vrf -DSCAN_CHAINS=16 -DSCAN_ACLK
 scan_netlists_vrf_bank_group = $(CHECK_NETLISTS)/vrf_bank_group.v
 scan_netlists_vrf_compress = $(CHECK_NETLISTS)/vrf_compress.v
 scan_netlists_palisade_vrf = $(addprefix $(CHECK_NETLISTS)/,palisade_vrf.v vrf_bank_group.v vrf_compress.v)
+scan_defines_palisade_vrf_b = $(scan_defines_palisade_vrf)
+scan_netlists_palisade_vrf_b = $(addprefix $(CHECK_NETLISTS)/,palisade_vrf_b.v vrf_bank_group.v vrf_compress.v)
 
 define scan_sim_rule
-scan-sim-$(1): $(CHECK_BUILD)/cells.v check-netlist-$(1) $(if $(filter palisade_vrf,$(1)),$(addprefix check-netlist-,$(CHECK_PARTITIONS)))
+scan-sim-$(1): $(CHECK_BUILD)/cells.v check-netlist-$(1) $(if $(filter $(CHECK_TOPS),$(1)),$(addprefix check-netlist-,$(CHECK_PARTITIONS)))
 	@mkdir -p $(CHECK_SIM)/$(1)
 	@echo "$(1): scan shift on $$$$(cat $(CHECK_NETLISTS)/$(1).source)"
 	@timeout 1800 verilator $(VERILATOR_SCAN_FLAGS) --top-module scan_shift_tb -Mdir $(CHECK_SIM)/$(1)/obj -o Vscan_shift \
@@ -166,7 +171,7 @@ check-connections-fault:
 
 # IR drop
 check-ir:
-	python3 flow/checks/check_ir.py
+	@status=0; for top in $(CHECK_TOPS); do python3 flow/checks/check_ir.py --top $$top || status=1; done; exit $$status
 
 # The reports in tests/cases put VDD at 2.1% over top and bank group, and count the SRAMs low.
 check-ir-fault:
@@ -188,6 +193,11 @@ compare-pins:
 	    || { grep FAIL $(CHECK_BUILD)/pins/$$name.log || tail -5 $(CHECK_BUILD)/pins/$$name.log; exit 1; }; \
 	done
 	tclsh flow/checks/compare_pins.tcl $(CHECK_BUILD)/pins/A.pins $(CHECK_BUILD)/pins/B.pins
+
+# the two revisions' routed tops
+.PHONY: compare-revisions
+compare-revisions:
+	@$(MAKE) --no-print-directory compare-pins A=build/palisade_vrf/final.odb B=build/palisade_vrf_b/final.odb
 
 # A copy cut to the revision B outline, its north pins moved down with the edge, must pass, and a
 # copy with in_data[0] moved along the south edge must fail.
@@ -232,8 +242,15 @@ define flat_timing_run
 	done; done; exit $$status
 endef
 
-flat-timing: $(addprefix check-netlist-,$(CHECK_LEVELS))
-	$(call flat_timing_run,$(CHECK_LEVELS),$(CHECK_FLAT),func shift,slow fast)
+# Each revision of the top is linked with the same partitions, in a folder of its own, and both run
+# whatever the first gives.
+.PHONY: flat-timing-palisade_vrf flat-timing-palisade_vrf_b
+flat-timing-palisade_vrf: $(addprefix check-netlist-,$(CHECK_PARTITIONS) palisade_vrf)
+	$(call flat_timing_run,$(CHECK_PARTITIONS) palisade_vrf,$(CHECK_FLAT),func shift,slow fast)
+flat-timing-palisade_vrf_b: $(addprefix check-netlist-,$(CHECK_PARTITIONS) palisade_vrf_b)
+	$(call flat_timing_run,$(CHECK_PARTITIONS) palisade_vrf_b,$(CHECK_FLAT)_b,func shift,slow fast)
+flat-timing:
+	@status=0; for top in $(CHECK_TOPS); do echo "flat timing: $$top"; $(MAKE) --no-print-directory flat-timing-$$top || status=1; done; exit $$status
 
 # The compress partition's netlist is left out, so the link must fail rather than time a black box.
 flat-timing-fault: $(addprefix check-netlist-,$(CHECK_LEVELS))

@@ -86,7 +86,7 @@ check-floorplan:
 	LEVEL=$(LEVEL) DATABASE=$(DATABASE) FLOW_DIR=flow $(OPENROAD) -exit -no_init -no_splash flow/checks/check_floorplan.tcl
 
 check-floorplan-levels:
-	@status=0; for level in $(CI_LEVELS); do \
+	@status=0; for level in $(CI_LEVELS) palisade_vrf_b; do \
 	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level DATABASE=build/$$level/4_place.odb || status=1; \
 	done; exit $$status
 

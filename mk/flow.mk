@@ -3,7 +3,7 @@
 # that is rewritten only when the inputs' checksums differ, so dates alone rebuild nothing.
 
 FLOW_THREADS ?= 4
-FLOW_LEVELS := vrf_bank_group vrf_compress palisade_vrf
+FLOW_LEVELS := vrf_bank_group vrf_compress palisade_vrf palisade_vrf_b
 FLOW_PARTITIONS := vrf_bank_group vrf_compress
 FLOW_BUILD ?= build
 FLOW_RTL ?= rtl
@@ -20,13 +20,14 @@ flow_wrappers = $(addprefix $(FLOW_RTL)/,vrf_pkg.sv vrf_sram.sv vrf_clock_gate.s
 flow_sources_vrf_bank_group = $(flow_wrappers) $(wildcard $(FLOW_RTL)/vrf_bank*.sv)
 flow_sources_vrf_compress = $(flow_wrappers) $(wildcard $(FLOW_RTL)/vrf_compress*.sv)
 flow_sources_palisade_vrf = $(sort $(wildcard $(FLOW_RTL)/*.sv))
+flow_sources_palisade_vrf_b = $(flow_sources_palisade_vrf)
 
 # constraints, or a scratch file under build/ until the level's own exist
-flow_sdc = $(or $(wildcard flow/constraints/$(1)_func.sdc),$(FLOW_BUILD)/$(1)/scratch_func.sdc)
+flow_sdc = $(or $(wildcard flow/constraints/$(call level_base,$(1))_func.sdc),$(FLOW_BUILD)/$(1)/scratch_func.sdc)
 
-flow_common = flow/platform.tcl flow/config/$(1).tcl
+flow_common = flow/platform.tcl flow/config/$(1).tcl $(call level_extra,$(1))
 flow_session = $(call flow_common,$(1)) flow/stage.tcl flow/load.tcl $(call flow_sdc,$(1)) \
-	$(foreach partition,$(if $(filter palisade_vrf,$(1)),$(FLOW_PARTITIONS)), \
+	$(foreach partition,$(if $(filter palisade_vrf palisade_vrf_b,$(1)),$(FLOW_PARTITIONS)), \
 		$(FLOW_BUILD)/$(partition)/$(partition).lef \
 		$(FLOW_BUILD)/$(partition)/$(partition)_slow.lib \
 		$(FLOW_BUILD)/$(partition)/$(partition)_fast.lib)

@@ -1,13 +1,19 @@
 include = "signoff/palisade_vrf.limits.toml"
 design = "designs/palisade_vrf.json"
+# Both revisions are judged by this file: revision A as it stands, revision B (the die cut along its
+# north edge) with -D top=palisade_vrf_b, which names its run and its build folder.
+name = "$top"
 related_clocks = [["clk", "aclk"]]
 # The top holds about 110,000 placed cells with its partitions, so every tool gets three times its time-out.
 patience = 3
 
+[vars]
+top = "palisade_vrf"
+
 [files]
-synth = "build/palisade_vrf/1_synth.v"
-odb = "build/palisade_vrf/final.odb"
-gds = "build/palisade_vrf/final.gds"
+synth = "build/$top/1_synth.v"
+odb = "build/$top/final.odb"
+gds = "build/$top/final.gds"
 
 [[mode]]
 name = "func"

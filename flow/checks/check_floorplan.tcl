@@ -4,9 +4,9 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/config/$level.tcl
 
 # targets
-set utilisation_target [dict get {vrf_bank_group 53.0 vrf_compress 50.0 palisade_vrf {}} $level]
+set utilisation_target [dict get {vrf_bank_group 53.0 vrf_compress 50.0 palisade_vrf {} palisade_vrf_b {}} $level]
 set utilisation_tolerance 3.0
-set top_layer [dict get {vrf_bank_group M6 vrf_compress M6 palisade_vrf M7} $level]
+set top_layer [dict get {vrf_bank_group M6 vrf_compress M6 palisade_vrf M7 palisade_vrf_b M7} $level]
 set channel_limit 12.0
 set side_pin_height 0.9
 
@@ -160,7 +160,7 @@ proc check_order {item groups} {
 }
 
 switch $level {
-  palisade_vrf {
+  palisade_vrf - palisade_vrf_b {
     check_side south {in_* rd_*}
     check_side east {cmd_* done_*}
     check_side west {clk aclk rst_n aresetn scan_*}
@@ -318,7 +318,7 @@ if {$level eq "vrf_bank_group"} {
 # A channel's width is the side of the largest empty square that fits in it, clear of every
 # partition and inside the core. At each sample point the square's half side is the nearest
 # distance, in the maximum norm, to a partition or to the core's edge.
-if {$level eq "palisade_vrf"} {
+if {$level in {palisade_vrf palisade_vrf_b}} {
   set boxes {}
   foreach inst $macros {
     set box [$inst getBBox]

@@ -7,9 +7,7 @@ import re
 import sys
 import tomllib
 
-LEVELS = ["vrf_bank_group", "vrf_compress", "palisade_vrf"]
 PARTITIONS = ["vrf_bank_group", "vrf_compress"]
-TOP = "palisade_vrf"
 LEVEL_LIMIT_PCT = 1.0
 RAIL_LIMIT_PCT = 2.0
 SRAM = "fakeram_256x64"
@@ -29,7 +27,8 @@ def verdict(item, ok, detail):
 def configuration(level):
     """The level's sign-off configuration with its included files merged in."""
     merged = {}
-    pending = [f"signoff/{level}.toml"]
+    # both revisions of the top are judged by one configuration
+    pending = [f"signoff/{'palisade_vrf' if level.startswith('palisade_vrf') else level}.toml"]
     while pending:
         with open(pending.pop(0), "rb") as stream:
             table = tomllib.load(stream)
@@ -74,7 +73,11 @@ def figure(report, name):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--reports", help="folder holding LEVEL/report.json, in place of build/signoff*/")
+parser.add_argument("--top", default="palisade_vrf", choices=["palisade_vrf", "palisade_vrf_b"],
+                    help="the top's level: revision A (palisade_vrf) or B (palisade_vrf_b)")
 arguments = parser.parse_args()
+TOP = arguments.top
+LEVELS = PARTITIONS + [TOP]
 
 # drop per net and level
 drops = {}

@@ -2,6 +2,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set levels $::env(LEVELS)
 set netlist_dir $::env(CHECK_NETLISTS)
+# the top design, whose level is palisade_vrf (revision A) or palisade_vrf_b (revision B)
 set top palisade_vrf
 source $::env(FLOW_DIR)/platform.tcl
 sta::set_thread_count 4
@@ -25,6 +26,7 @@ set instances {
   vrf_bank_group {u_bank_group_0 u_bank_group_1 u_bank_group_2 u_bank_group_3}
   vrf_compress {u_compress}
   palisade_vrf {{}}
+  palisade_vrf_b {{}}
 }
 set parasitics {}
 set unextracted {}
