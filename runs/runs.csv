@@ -106,3 +106,8 @@ r34,palisade_vrf,final,6.3,0.0,-2.1,,0,7674.3,19904,95.6,0.2
 r34,palisade_vrf,sign-off,6.3,,-3.5,,,2861.8,,,0.2
 r34,vrf_bank_group,sign-off,32.3,,3.6,,,2949.2,,,0.0
 r34,vrf_compress,sign-off,5.4,,2.7,,,3044.9,,,0.4
+r35,palisade_vrf,7_grt,24.2,0.0,2.9,0,,2946.4,19535,87.7,0.0
+r35,palisade_vrf,final,5.4,0.0,1.6,,0,7674.3,19535,95.6,0.1
+r35,palisade_vrf,sign-off,5.4,,1.6,,,2835.5,,,
+r35,vrf_bank_group,sign-off,32.3,,3.6,,,2949.2,,,0.0
+r35,vrf_compress,sign-off,5.4,,2.7,,,3044.9,,,0.4

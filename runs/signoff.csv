@@ -1,4 +1,24 @@
 name,figure,value
+palisade_vrf,bench_dense_compress_cycles,39
+palisade_vrf,bench_dense_stream_cycles_per_done,32
+palisade_vrf,bench_read_latency_cycles,5
+palisade_vrf,bench_workload_cycles,703
+palisade_vrf,bench_workload_end_ns,1573
+palisade_vrf,bench_workload_start_ns,694
+palisade_vrf,bench_write_latency_cycles,9
+palisade_vrf,cell_area_um2,2835.52
+palisade_vrf,core_area_um2,59441.1
+palisade_vrf,die_area_um2,64165.5
+palisade_vrf,excepted_endpoints,8
+palisade_vrf,exceptions,6
+palisade_vrf,hold_slack_ns,0.001587
+palisade_vrf,max_delays_ns,1.25
+palisade_vrf,period_ns,1.25
+palisade_vrf,power_mw,139.282
+palisade_vrf,setup_slack_ns,0.00543
+palisade_vrf,synth_cells,13898
+palisade_vrf,timed_endpoints,18442
+palisade_vrf,wire_length_um,232850
 vrf_bank_group,bench_dense_compress_cycles,39
 vrf_bank_group,bench_dense_stream_cycles_per_done,32
 vrf_bank_group,bench_read_latency_cycles,5
