@@ -7,14 +7,13 @@ It is built as a bank partition placed four times, a compress partition and a to
 ![Routed bank group, 80 x 134.19 um](doc/images/vrf_bank_group_routed.png)
 
 The picture shows the routed bank group (run r21), drawn from its GDS on M2 to M6 by `make pictures`: the four SRAMs in two columns at the north, their pins facing the central channel, and the queues below them.
-The routed compress partition (r32) and the routed top with its partitions' layouts (r34) are in `doc/images/vrf_compress_routed.png` and `doc/images/palisade_vrf_routed.png`.
+The routed compress partition (r32) and the routed top with its partitions' layouts (r34; the picture was not drawn again for r35) are in `doc/images/vrf_compress_routed.png` and `doc/images/palisade_vrf_routed.png`.
 
 ## Targets and results
 
 The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
 The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
-The layout figures come from the runs recorded in `runs/`, all on the frozen RTL: the bank group signed off at commit 366ad56 (r23, repeated with the same verdict on its re-streamed GDS in r30), the compress partition routed with the flow of 96418f7 and repaired by the ECO round of f6ddef6 (r31, r32, signed off), and the top built with the flow of 26bf211 on both partitions' signed-off views (r34), after which both partitions' whole runs were repeated on their GDS as streamed again (r34, PASS).
-The flow at the head of the repository is that of these builds: the power grid script, the route stage's script and the ECO round changed after the partitions were routed, in ways that give them the same commands (their power grid databases, built again, are byte-identical, and so was the bank group's ECO round when it was last run again).
+The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B's layout (`palisade_vrf_b`, commit b9ca6f1) is being built and has no sign-off figure yet.
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -28,16 +27,16 @@ Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` n
 | SLVT share | at most 25% | 0%, final (`make check-vt`) | 0.4%, final (r32) | 0.2%, final (r34) |
 | global route overflow | none | none (r21) | none after the tree (r31) | none after the tree (r34) |
 | router markers | 0 | 0 (r21) | 0 (r31) | 0 (r34) |
-| setup | 0 ps or more | +32.3 ps, sign-off (r23) | +5.4 ps, sign-off (r32) | +6.3 ps, sign-off (r34) |
-| hold | 0 ps or more | +3.6 ps, sign-off (r23) | +2.7 ps (SS), +5.0 ps (FF), sign-off (r32) | -3.5 ps (FF) at 2 endpoints, sign-off (r34) |
-| static IR drop | 1% a level | 0.25% (r23, estimate) | 0.23% (r32, estimate) | VSS 0.95%, VDD 0.86% (r34, with the partitions' own power, estimate) |
-| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 103.0 ps about 331.3 ps (r31) | 121.8 ps about 462.5 ps (r34, finish stage) |
-| clock-pin slew at TT | at most 60 ps | pass (r23) | 53.8 ps, pass (r32) | 76.4 ps, 15 pins over (r34) |
-| port skew | within 62.5 ps of the mean | pass (r23) | 54.3 ps, pass (r32) | 53.5 ps, pass (r34) |
-| DRC, LVS | no class beyond a stock block's | pass (r30, r34) | pass (r32, r34) | pass (r34) |
+| setup | 0 ps or more | +32.3 ps, sign-off (r23, r35) | +5.4 ps, sign-off (r32, r35) | +5.4 ps, sign-off (r35) |
+| hold | 0 ps or more | +3.6 ps, sign-off (r23, r35) | +2.7 ps (SS), +5.0 ps (FF), sign-off (r32, r35) | +1.6 ps (FF), sign-off (r35) |
+| static IR drop | 1% a level | 0.25% (r23, estimate) | 0.23% (r32, estimate) | VSS 0.95%, VDD 0.86% (r35, with the partitions' own power, estimate) |
+| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 103.0 ps about 331.3 ps (r31) | 133.0 ps about 459.2 ps (r35, final) |
+| clock-pin slew at TT | at most 60 ps | pass (r23) | 53.8 ps, pass (r32) | 49.4 ps, pass (r35) |
+| port skew | within 62.5 ps of the mean | pass (r23) | 54.3 ps, pass (r32) | 41.1 ps, pass (r35) |
+| DRC, LVS | no class beyond a stock block's | pass (r30, r34) | pass (r32, r34) | pass (r35) |
 | data connections kept from global route | every cell | pass (r30) | pass (r32) | pass (r34) |
 | scan shift | every chain | 3 chains pass, final (`make scan-sim`) | 3 chains pass, final (r32, `make scan-sim`) | 16 chains through the partitions pass, final (r34) |
-| `signoff` whole run | SIGNOFF PASS | PASS (r23, r30, r34) | PASS (r32, r34) | open on hold at 2 endpoints and clock-pin slew at 15 pins (r34) |
+| `signoff` whole run | SIGNOFF PASS | PASS (r23, r30, r34, r35) | PASS (r32, r34, r35) | PASS (r35) |
 
 ## Status
 
@@ -47,16 +46,18 @@ The compress partition is signed off: `signoff run signoff/vrf_compress.toml` gi
 The top's first whole sign-off run failed (r27) on a scan restitch that had rewired one flop's logic; that and its other findings are fixed in the flow, and `make check-connections` now compares every level's data connections with those at global route.
 The top was then built again on the signed-off partitions (r33): it routed with no router marker, kept every cell's data connections and shifted all 16 chains, and its whole sign-off run passed everything but input hold, port skew, clock-pin and data slew and the drop on VSS.
 Reading r33 gave three causes, each fixed in the flow and built in r34: the core grid's M5 straps stopped one rail row short of the partitions in the middle channel, so two VSS rails were fed only from the die's ends; the SDC picked the port budgets' reference register before any parasitics were loaded, 55.7 ps after the true mean at the fast corner, so the flow repaired input hold against budgets that sign-off does not use; and the tree builder's second-level buffers stood at mid-height in a bank channel, far from all of their loads.
-In r34 the top's whole sign-off run passes equivalence, RTL comparison, gate simulation, structure, crossings, grid, routing, power, DRC, LVS, port skew (53.5 ps), the data slew limit and the static drop (0.95% on VSS and 0.86% on VDD with the partitions' own power, in a partial run after the partitions' runs on their re-streamed GDS, both SIGNOFF PASS); it stands open on hold at two endpoints, clock-pin slew at 15 pins, and its record.
-Flat timing across the levels (`make flat-timing`, the levels' final netlists with their SPEFs stitched at the partition pins) on r34 meets setup at both corners and hold at the slow corner, and misses hold at the fast corner by up to 12.2 ps in functional mode and 5.4 ps in shift mode, on scan and data inputs of the compress partition's flops (r33: -65.6 and -37.9 ps).
+In r35, built again from a clean checkout with the tree stage's buffers free to move down into the middle channel and 12 ps more hold margin at the partitions' inputs in the top's back end, the top's whole sign-off run passes: `signoff run signoff/palisade_vrf.toml` gives SIGNOFF PASS (setup +5.4 ps, hold +1.6 ps, port skew 41.1 ps, clock-pin slew 49.4 ps at TT), and its figures are in `runs/signoff.csv`. Its 16 chains shift (`make scan-sim`), every level keeps its data connections (`make check-connections`), and the IR stack-up passes (`make check-ir`: 1.2% on VSS and 1.11% on VDD across top and bank group, estimates).
+Flat timing across the levels (`make flat-timing`) was last read on r34, where it met setup at both corners and missed hold at the fast corner by up to 12.2 ps in functional mode and 5.4 ps in shift mode; its run on r35 is not recorded here.
+Revision B (`palisade_vrf_b`): the same design on a die cut from the north to 94% of revision A's height and down to the row grid (172.26 um against 183.33 um, 6.04%), with the same partitions' views. Its placed database passes the floorplan check and keeps every south, east and west pin of revision A's routed top, with the AXI4-Lite pins on their tracks along the new edge (`make compare-pins`); it is routed, and has no sign-off run on record yet.
 CI passes.
 
 Open, most important first:
 
-1. The top (r34): hold misses by 3.5 ps at the fast corner on two endpoints, the top's `scan_in[12]` into the compress partition's `scan_in[0]`, which the route stage's hold repair left and the top's ECO round, which places no new cells, cannot mend; and 15 clock pins of the command queue's `g_entry[2]` miss the clock slew limit at TT (76.4 ps against 60 ps), behind a leaf buffer that the tree stage kept in the third bank channel up to 87 um from its flops, since its second round of moves keeps a buffer above the bank row in its own channel even where a move down into the middle channel would be allowed.
-2. The make run that built r34 streamed the partitions' GDS again, with new bytes from unchanged databases, which breaks the top's levels check until the partitions' runs are repeated; the GDS stream should be made repeatable.
-3. Flat hold at the fast corner (r34): the worst path is the top's `scan_in[13]` into the compress partition's first flop of a chain, 8.7 ps worse than the top's own sign-off reads the same kind of path; the compress partition's data-input misses (-5.0 to -7.8 ps) are still to be read.
-4. `make signoff` has not run end to end, and revision B is not started.
+1. Revision B: its sign-off run (`signoff run signoff/palisade_vrf.toml -D top=palisade_vrf_b`), its checks and its record.
+2. `make signoff` has not run as one command end to end; the rebuild of r35 ran its make targets level by level.
+3. Flat hold at the fast corner, last read on r34 (-12.2 ps, the top's `scan_in[13]` into the compress partition's first flop of a chain), is to be read again on r35.
+4. The top's partition clk pins spread over 47.7 ps at the slow corner after routing (11.8 ps at the tree stage); port skew and slack pass, and the cause has not been read.
+5. `signoff/pending` keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
 
 The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
 The misses that are allowed to land stand in `signoff/pending` with their figures.
@@ -73,6 +74,7 @@ make scan-sim                 # shift through every chain of every level
 make check-vt                 # SLVT share of every level
 make check-ir                 # IR-drop shares and SRAM power in the sign-off reports
 make compare-pins A=... B=... # south, east and west pins of two revisions
+make compare-revisions        # the same on the routed tops of revisions A and B
 make flat-timing              # the top linked flat with its partitions, both modes and corners
 make check-connections        # every level's data connections unchanged from global route
 make signoff                  # every level from a clean checkout to GDS, then signoff and the checks above
