@@ -78,3 +78,23 @@ rows removed, the whole run with ``--record -j 4`` passed and wrote the top's ro
    SIGNOFF PASS palisade_vrf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The drop and the power rest on the SRAMs' typical-only model and are estimates.
+
+Project checks on the final databases (``DATABASE_<level>`` naming each level's ``final.odb``):
+``make scan-sim-palisade_vrf`` (``SCAN SHIFT PASS: 16 chains, 3591 cycles``), ``make check-connections``
+(every level: 0 cells with other sources), ``python3 flow/checks/check_ir.py --top palisade_vrf``
+(0 failed: 1.2% on VSS and 1.11% on VDD across top and bank group, estimates) and
+``make flat-timing-palisade_vrf`` after the three sign-off runs, which meets setup and hold in both
+modes and at both corners:
+
+.. code-block:: text
+
+   PASS func slow setup: WNS 5.4 ps, TNS 0.0 ps
+   PASS func slow hold: WNS 12.5 ps, TNS 0.0 ps
+   PASS shift slow setup: WNS 918.2 ps, TNS 0.0 ps
+   PASS shift slow hold: WNS 21.5 ps, TNS 0.0 ps
+   PASS func fast setup: WNS 241.9 ps, TNS 0.0 ps
+   PASS func fast hold: WNS 1.6 ps, TNS 0.0 ps
+   PASS shift fast setup: WNS 1040.8 ps, TNS 0.0 ps
+   PASS shift fast hold: WNS 5.6 ps, TNS 0.0 ps
+
+In r34 the same check missed hold at the fast corner by 12.2 ps (functional) and 5.4 ps (shift).

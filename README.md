@@ -47,7 +47,7 @@ The top's first whole sign-off run failed (r27) on a scan restitch that had rewi
 The top was then built again on the signed-off partitions (r33): it routed with no router marker, kept every cell's data connections and shifted all 16 chains, and its whole sign-off run passed everything but input hold, port skew, clock-pin and data slew and the drop on VSS.
 Reading r33 gave three causes, each fixed in the flow and built in r34: the core grid's M5 straps stopped one rail row short of the partitions in the middle channel, so two VSS rails were fed only from the die's ends; the SDC picked the port budgets' reference register before any parasitics were loaded, 55.7 ps after the true mean at the fast corner, so the flow repaired input hold against budgets that sign-off does not use; and the tree builder's second-level buffers stood at mid-height in a bank channel, far from all of their loads.
 In r35, built again from a clean checkout with the tree stage's buffers free to move down into the middle channel and 12 ps more hold margin at the partitions' inputs in the top's back end, the top's whole sign-off run passes: `signoff run signoff/palisade_vrf.toml` gives SIGNOFF PASS (setup +5.4 ps, hold +1.6 ps, port skew 41.1 ps, clock-pin slew 49.4 ps at TT), and its figures are in `runs/signoff.csv`. Its 16 chains shift (`make scan-sim`), every level keeps its data connections (`make check-connections`), and the IR stack-up passes (`make check-ir`: 1.2% on VSS and 1.11% on VDD across top and bank group, estimates).
-Flat timing across the levels (`make flat-timing`) was last read on r34, where it met setup at both corners and missed hold at the fast corner by up to 12.2 ps in functional mode and 5.4 ps in shift mode; its run on r35 is not recorded here.
+Flat timing across the levels (`make flat-timing-palisade_vrf`, the levels' final netlists with their SPEFs stitched at the partition pins) on r35 meets setup and hold in both modes at both corners (worst hold +1.6 ps, functional mode at the fast corner; r34 missed it by 12.2 ps).
 Revision B (`palisade_vrf_b`): the same design on a die cut from the north to 94% of revision A's height and down to the row grid (172.26 um against 183.33 um, 6.04%), with the same partitions' views. Its placed database passes the floorplan check and keeps every south, east and west pin of revision A's routed top, with the AXI4-Lite pins on their tracks along the new edge (`make compare-pins`); it is routed, and has no sign-off run on record yet.
 CI passes.
 
@@ -55,9 +55,8 @@ Open, most important first:
 
 1. Revision B: its sign-off run (`signoff run signoff/palisade_vrf.toml -D top=palisade_vrf_b`), its checks and its record.
 2. `make signoff` has not run as one command end to end; the rebuild of r35 ran its make targets level by level.
-3. Flat hold at the fast corner, last read on r34 (-12.2 ps, the top's `scan_in[13]` into the compress partition's first flop of a chain), is to be read again on r35.
-4. The top's partition clk pins spread over 47.7 ps at the slow corner after routing (11.8 ps at the tree stage); port skew and slack pass, and the cause has not been read.
-5. `signoff/pending` keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
+3. The top's partition clk pins spread over 47.7 ps at the slow corner after routing (11.8 ps at the tree stage); port skew and slack pass, and the cause has not been read.
+4. `signoff/pending` keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
 
 The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
 The misses that are allowed to land stand in `signoff/pending` with their figures.
