@@ -134,13 +134,13 @@ Each revision is delivered with the following views, which the Makefile builds f
      - the constraints, one file for each mode (func and shift)
 
 The routed databases and a pin comparison between the revisions come with them.
-None of these views has been built yet.
+The make targets `vrf_bank_group-views`, `vrf_compress-views`, `palisade_vrf-gds` and `palisade_vrf_b-gds` build them under `build/` (run r35 for the partitions and revision A); they are not committed.
 
 Revision B
 ----------
 
 Revision B gives up a strip of 6% of the die's height along the north edge for the load-store unit, whose change awaits that unit's floorplan approval.
-The die is 350 x 183.33 um in the base revision and 350 x 172.33 um in revision B (Palisade-VRF design plan, RTL freeze).
+The die is 350 x 183.33 um in the base revision and 350 x 172.26 um in revision B, a cut of 11.07 um (Palisade-VRF design plan, Revision B).
 Every south, east and west pin stays on its track, which the pin comparison shows.
 The AXI4-Lite pins move only in y, to the new north edge, and keep their x positions and layers, so the chip's AXI4-Lite wiring changes only in its length in y.
 Both revisions meet the same targets.

@@ -839,16 +839,16 @@ They are measured on the floorplans of the frozen RTL, and the die's area is the
      - 64,165.5 um²
      - channels of at most 11.2 um (target 12 um)
    * - ``palisade_vrf``, revision B
-     - 350 x 172.33 um
-     - 60,315.5 um²
+     - 350 x 172.26 um
+     - 60,291.0 um²
      - the same channels
 
 Revision B
 ----------
 
-Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour, 11.00 um of 183.33 um, which leaves a die of 350 x 172.33 um.
+Revision B gives up a strip of 6% of the die's height along the north edge for the load-store neighbour. Its die is revision A's cut to 94% of its height and then down to the row grid of 0.27 um, 172.26 um of 183.33 um, so the strip is 11.07 um (6.04%) and the die 350 x 172.26 um (``flow/floorplan.tcl``, built as the level ``palisade_vrf_b``).
 The north reserve is sized as 6/94 of the die below it plus 1.5 um, rounded up to a whole row.
-The 170.91 um below it give 10.91 + 1.5 um, which rounds up to 12.42 um, so the strip stays inside the reserve with 1.42 um to spare.
+The 170.91 um below it give 10.91 + 1.5 um, which rounds up to 12.42 um, so the strip stays inside the reserve with 1.35 um to spare.
 The reserve has no rows and holds routing only.
 
 The bank groups, the compress partition, the AXI4-Lite block and every south, west and east pin stay where they are.

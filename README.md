@@ -13,7 +13,7 @@ The routed compress partition (r32) and the routed top with its partitions' layo
 
 The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
 The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
-The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B's layout (`palisade_vrf_b`, commit b9ca6f1) is being built and has no sign-off figure yet.
+The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B (`palisade_vrf_b`) was built with the flow of 2ec47e2 in r36 and misses sign-off on three slew pins.
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -48,12 +48,12 @@ The top was then built again on the signed-off partitions (r33): it routed with 
 Reading r33 gave three causes, each fixed in the flow and built in r34: the core grid's M5 straps stopped one rail row short of the partitions in the middle channel, so two VSS rails were fed only from the die's ends; the SDC picked the port budgets' reference register before any parasitics were loaded, 55.7 ps after the true mean at the fast corner, so the flow repaired input hold against budgets that sign-off does not use; and the tree builder's second-level buffers stood at mid-height in a bank channel, far from all of their loads.
 In r35, built again from a clean checkout with the tree stage's buffers free to move down into the middle channel and 12 ps more hold margin at the partitions' inputs in the top's back end, the top's whole sign-off run passes: `signoff run signoff/palisade_vrf.toml` gives SIGNOFF PASS (setup +5.4 ps, hold +1.6 ps, port skew 41.1 ps, clock-pin slew 49.4 ps at TT), and its figures are in `runs/signoff.csv`. Its 16 chains shift (`make scan-sim`), every level keeps its data connections (`make check-connections`), and the IR stack-up passes (`make check-ir`: 1.2% on VSS and 1.11% on VDD across top and bank group, estimates).
 Flat timing across the levels (`make flat-timing-palisade_vrf`, the levels' final netlists with their SPEFs stitched at the partition pins) on r35 meets setup and hold in both modes at both corners (worst hold +1.6 ps, functional mode at the fast corner; r34 missed it by 12.2 ps).
-Revision B (`palisade_vrf_b`): the same design on a die cut from the north to 94% of revision A's height and down to the row grid (172.26 um against 183.33 um, 6.04%), with the same partitions' views. Its placed database passes the floorplan check and keeps every south, east and west pin of revision A's routed top, with the AXI4-Lite pins on their tracks along the new edge (`make compare-pins`); it is routed, and has no sign-off run on record yet.
+Revision B (`palisade_vrf_b`): the same design on a die cut from the north to 94% of revision A's height and down to the row grid (172.26 um against 183.33 um, 6.04%), with the same partitions' views. Its placed database passes the floorplan check and keeps every south, east and west pin of revision A's routed top, with the AXI4-Lite pins on their tracks along the new edge (`make compare-pins`); routed (r36), its 16 chains shift, every cell keeps its data connections, and `make compare-revisions` finds all 1,126 south, east and west pins unchanged and the 106 AXI4-Lite pins on their tracks. Its first whole sign-off run (r36) passes slack (setup +52.7 ps, hold +1.5 ps), port skew (57.3 ps), the drop, DRC, LVS and levels, and fails on one clock pin's slew at TT (115.9 ps against 60 ps) and two clock-gate enable pins' data slew at SS (326.0 and 322.1 ps against 320 ps), listed in `signoff/pending`.
 CI passes.
 
 Open, most important first:
 
-1. Revision B: its sign-off run (`signoff run signoff/palisade_vrf.toml -D top=palisade_vrf_b`), its checks and its record.
+1. Revision B (r36): one clock pin's slew and two data pins' slew to mend, most likely by the ECO round or the tree stage, then a passing whole run and its record; its flat timing and IR stack-up are not yet run.
 2. `make signoff` has not run as one command end to end; the rebuild of r35 ran its make targets level by level.
 3. The top's partition clk pins spread over 47.7 ps at the slow corner after routing (11.8 ps at the tree stage); port skew and slack pass, and the cause has not been read.
 4. `signoff/pending` keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
