@@ -7,7 +7,7 @@ It is built as a bank partition placed four times, a compress partition and a to
 ![Routed bank group, 80 x 134.19 um](doc/images/vrf_bank_group_routed.png)
 
 The picture shows the routed bank group (run r21), drawn from its GDS on M2 to M6 by `make pictures`: the four SRAMs in two columns at the north, their pins facing the central channel, and the queues below them.
-The routed compress partition (r32) and the routed top with its partitions' layouts (r34; the picture was not drawn again for r35) are in `doc/images/vrf_compress_routed.png` and `doc/images/palisade_vrf_routed.png`.
+The routed compress partition (r32), the routed top with its partitions' layouts (r35) and revision B (r36) are in `doc/images/vrf_compress_routed.png`, `doc/images/palisade_vrf_routed.png` and `doc/images/palisade_vrf_b_routed.png`, drawn by `make pictures`.
 
 ## Targets and results
 
