@@ -71,6 +71,18 @@ proc legalise_changed {before} {
 # routed again, and so is every net that passes over a changed cell on M1 or M2: a new or moved cell
 # can land under such wiring, which the detailed router cannot move without its guide. The round's
 # router markers are returned with its counts.
+# signal nets of a cell's pins
+proc access_retry_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 proc route_round {before extra_nets name} {
   global block eco_dir route_iterations route_congestion_flags
   set touched {}
@@ -160,7 +172,68 @@ proc route_round {before extra_nets name} {
       $net clearGuides
     }
   }
-  detailed_route -output_drc $eco_dir/${name}_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  # The tree stage's non-default rule (double spacing) on the clock nets stalls the round's detailed
+  # route at the tops: on revision B's routed database of run r38, all but one of the violations
+  # that stayed were M1 and M2 spacing at the pins of the 200 nets that carry it, with the guides of
+  # the untouched nets cleared or kept alike (611 after two passes), while a copy that took the rule
+  # off those nets ended its first pass with the one short that it was routing again. A level whose
+  # ECO settings set eco_clear_clock_ndr routes the round with the rule off; the nets' wires, laid
+  # with the rule, stay as they are, and the rule goes back on once the round is routed.
+  set ndr_nets {}
+  if {[info exists ::eco_clear_clock_ndr] && $::eco_clear_clock_ndr} {
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        lappend ndr_nets $net $rule
+        $net setNonDefaultRule NULL
+      }
+    }
+    puts "$name round: non-default rule taken off [expr {[llength $ndr_nets] / 2}] nets for the detailed route"
+  }
+  # The detailed router can stop with DRT-1231, a pin without an access point, on a pin that the
+  # round did not move: revision B's slew round of run r38's build stopped so in its third pass, on
+  # the SE pin (M2) of a flop that no changed cell abuts. The wires of every net of the pin's cell
+  # are then taken off, those nets are routed globally again with the round's nets, and the
+  # detailed route starts over, up to eco_access_retries times (2 unless a
+  # level's settings say otherwise); a stop for any other cause, or once the retries are spent,
+  # ends the round with its error.
+  set retries [expr {[info exists ::eco_access_retries] ? $::eco_access_retries : 2}]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $eco_dir/${name}_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$message ne "DRT-1231" || $attempt >= $retries
+        || ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error "$name round: detailed route stopped ($message) after $attempt restarts"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$name round: DRT-1231 names $inst_name, which is not in the database"
+    }
+    global_route -start_incremental
+    set freed [access_retry_nets $inst]
+    foreach net $freed {
+      dict set touched [$net getName] $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+    puts "$name round: DRT-1231 on $inst_name/$pin_name; [llength $freed] nets at that cell routed again, restart [expr {$attempt + 1}] of $retries"
+    global_route -end_incremental {*}$route_congestion_flags -congestion_report_file $eco_dir/${name}_grt_congestion.rpt
+    foreach net [$block getNets] {
+      if {![dict exists $touched [$net getName]]} {
+        $net clearGuides
+      }
+    }
+  }
+  foreach {net rule} $ndr_nets {
+    $net setNonDefaultRule $rule
+  }
   set markers 0
   if {[file exists $eco_dir/${name}_route_drc.rpt]} {
     set channel [open $eco_dir/${name}_route_drc.rpt]

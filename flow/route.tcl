@@ -61,6 +61,15 @@ if {[info exists port_budgets_after_parasitics] && $port_budgets_after_parasitic
 # repair had not split them (run r38). A level may therefore give a larger slew margin in percent
 # (route_slew_margin_pct); the default is 10.
 set slew_margin_pct [expr {[info exists route_slew_margin_pct] ? $route_slew_margin_pct : 10}]
+# The partitions' timing views give their input pins no slew limit, so design repair at a top leaves
+# the nets into them unchecked, while sign-off holds every pin to the libraries' 320 ps: on revision
+# B's global-route database of run r38, where the stage's design repair had ended with no violation
+# left, 97 pins read over 320 ps with the limit set on the whole design (up to 499 ps at a bank
+# group's rd_row pin, at the end of a 265 um net), the worst of them at partition input pins. A level with
+# partitions therefore sets that limit on the whole design here.
+if {[llength $partition_blackboxes] > 0} {
+  set_max_transition 320.0 [current_design]
+}
 repair_design -slew_margin $slew_margin_pct -cap_margin 10
 global_route -start_incremental
 detailed_placement

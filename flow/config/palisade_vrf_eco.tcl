@@ -1,23 +1,33 @@
 # ECO round of the top (flow/eco.tcl); no earlier stage reads these settings
 
+# clock nets' non-default rule
+# With r38's revision B, every round of the top that routed again stalled in detailed routing: all
+# but one of its violations were M1 and M2 spacing at the pins of the 200 clock nets that carry the
+# tree stage's double-spacing rule, and a copy of the marker round with that rule off ended its
+# first pass with only the short it was mending. The top's rounds route with the rule off.
+set eco_clear_clock_ndr 1
+
 # clock leaves and slew by size
 # Sign-off read two of revision B's clock-gate enables at 326.0 and 322.1 ps against 320 ps at the
-# slow corner (run r36), where the round's own extraction had them under the limit after its swaps;
-# the finish stage read the same two pins at 377.0 and 373.4 ps before the swaps. With 10 ps of
-# slew margin, revision A's round swapped 543 drivers for slew and resized 242 more, and the detailed
-# route of the 1,002 nets that it routed again went from 7,786 violations to 447 in 9 passes and
-# stayed there; revision B's clock step moved the one leaf buffer of r36's clock-slew miss, and the
-# detailed route of its 27 nets stayed at 639 violations from its second pass to its fourth (r37).
-# Both were stopped. The top's round routes no net again until that stall is understood, so both
-# steps are off here and the slew margin is none, which leaves the round as it was in r35 and r36.
-set eco_slew_margin_ps 0.0
+# slow corner (run r36), where the round's own extraction had them under the limit after its swaps.
+# With the rule above off, revision B's round of run r39 resized 128 drivers for slew at 10 ps of
+# margin (296 steps), most of them the inverters that drive the compress partition's beat_data buses
+# along the south channel, and its detailed route of the 739 nets that this touched ended with 226
+# violations from its second pass to its 64th (shorts and cut spacing along the south channel),
+# after one restart for DRT-1231. Its extraction then read hold at -81 ps, and the timing round's
+# hold repair stopped on RSZ-3009. A round cannot reroute the south channel's buses at the top, so
+# resizing and new cells stay off: the route stage now holds the partitions' input pins to the slew
+# limit (flow/route.tcl), which left those nets over it. The Vt swaps for slew, which route nothing
+# again, keep 10 ps of margin, and the clock-leaf step, which moves one buffer at a time, is on.
+set eco_slew_margin_ps 10.0
 set eco_resize_cells 0
-set eco_clock_leaves 0
+set eco_clock_leaves 1
+
+# new cells
+# The backend settings place no new cells in the top's round (flow/config/palisade_vrf_backend.tcl,
+# from run r27's stalled route of 96 new cells), for the same reason.
+set eco_new_cells 0
 
 # router markers
-# The marker round's detailed route stalls here too: on revision B's route of run r38, which left one
-# short where a detour net met a bank group's M6 obstruction, the round took that one net's wires
-# off and its first pass already stood at 288 violations two fifths of the way through; it was
-# stopped. The markers that the route stage leaves therefore stand, in final.metrics, for sign-off
-# to judge.
-set eco_marker_round 0
+# The markers that the route stage leaves are routed again alone, as at the partitions.
+set eco_marker_round 1
