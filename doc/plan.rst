@@ -903,13 +903,11 @@ Ahead of the swaps, each clock leaf with a register clock pin whose slew at TT, 
 After the swaps for slew, the driver of each net with a pin still over the slew limit less the level's margin takes the next larger drive of the same cell and Vt.
 Only the nets of moved and resized cells, and the nets that pass over them, are routed again.
 The partitions keep no slew margin.
-At the tops both steps are off (``flow/config/palisade_vrf_eco.tcl``): with 10 ps of slew margin, meant for two of revision B's enable pins that sign-off read 2 to 6 ps over the limit where the round had swapped them just under it (run r36), revision A's round resized 242 drivers and the detailed route of its 1,002 rerouted nets stalled at 447 violations, and revision B's clock step, which moved the one leaf buffer of r36's clock-slew miss, stalled at 639 violations on its 27 nets (run r37).
-The round's rerouting of the route stage's last router markers is off at the tops too (``eco_marker_round``): on revision B it took one net's wires off, and its detailed route's first pass stood at 288 violations two fifths of the way through (run r38).
-The stall does not come from the round's cleared guides or its routing layers: a copy of revision B's marker round with the route stage's routing layers and adjustments, once with the other nets' guides cleared and once with them kept, stood at 282 to 288 violations 30% into its first pass both times, with none in the first 20% (run r38). The kept-guides copy ended two passes at 611, all but one of them M1 and M2 spacing at the pins of clock nets and clock cells; the tree builder gives 200 of the top's clock nets a non-default rule, and with it taken off those nets a third copy stood at 0 violations halfway through its first pass (run r38). Taking the rule off in the round, and then turning the round's steps on again at the tops, is the next step.
-The misses are therefore met before the ECO round, in the tree and route stages.
-The route stage repairs slew against global-route parasitics, which read long bus nets low: the drivers of the compress partition's ``beat_data`` and ``east_data`` pins, whose nets run 180 um along its south edge, read 278 to 356 ps there and up to 435 ps in the finish stage's extraction of revision B (run r38).
-In r35 and r36 hold repair had split many of those nets and the ECO round's swaps took the rest to SLVT; with revision B's new tree, hold repair added 261 buffers in place of 1,091, and 222 pins stayed over the limit after the swaps.
-The tops therefore repair slew at a margin of 30% (``route_slew_margin_pct``), which on revision B's global-route database resized 270 drivers and added 40 buffers and took those drivers to 190 ps or less, and repair it again after setup repair (``route_repair_design_after_setup``), whose buffer removal had left the net of r36's two enable misses at 455 ps at global route.
+At the tops the resize step and new cells stay off (``flow/config/palisade_vrf_eco.tcl``): with them on, revision B's round resized 128 drivers of the compress partition's south-channel buses, and its detailed route of the 739 nets that this touched ended with 226 violations that stood from its second pass to its 64th, shorts against the supply straps and cut spacing along the south channel (run r39). The clock-leaf step and the marker round are on, and the swaps for slew keep 10 ps of margin, since sign-off read two of revision B's enables 2 to 6 ps over the limit where the round had swapped them just under it (run r36).
+The round's detailed routes at the tops used to stall on the tree builder's non-default rule, which 200 of the top's clock nets carry: with the other nets' guides cleared or kept and the route stage's layers set alike, a copy of revision B's marker round stood at 611 violations after two passes, all but one M1 and M2 spacing at clock pins, and a copy with the rule off those nets ended its first pass with only the short it was mending (run r38). A level's ECO settings may therefore take the rule off for the round's detailed routes (``eco_clear_clock_ndr``, set at the tops), and it goes back on afterwards. A detailed route that stops on DRT-1231 (a pin with no access point, seen once on revision B's round in r39 on a flop's SE pin that no changed cell abutted) has the nets of that pin's cell taken off and routed again, and starts over, twice at most.
+Revision B's slew misses are met in the route stage.
+The partitions' timing views give their input pins no slew limit, so design repair at the top judged the nets into them at their drivers only, while sign-off holds every pin to the libraries' 320 ps: revision B's global-route database read 97 pins over 320 ps with the limit set on the whole design, where design repair had ended with none left, among them ``rd_row[5]`` at 499 ps at the end of a 265 um net from one driver to the four bank groups, and the ``beat_data`` nets, each of which runs 170 um along the compress partition's south edge from its west pin to its east pin (run r39). The route stage therefore sets that limit on the whole design at a level with partitions; on revision B design repair then inserted 588 buffers in 302 nets in place of 57, and sign-off passed every electrical item (run r39).
+The tops also repair slew at a margin of 30% (``route_slew_margin_pct``), which on revision B's global-route database resized 270 drivers and added 40 buffers and took those drivers to 190 ps or less, and repair it again after setup repair (``route_repair_design_after_setup``), whose buffer removal had left the net of r36's two enable misses at 455 ps at global route.
 On the bank group 72 swaps took hold from -6.0 to +3.6 ps and left setup at +32.3 ps (run r23).
 On the compress partition 63 faster and 94 slower cells took setup from -65.0 to +13.6 ps and hold to +0.5 ps at the finish stage's extraction (run r25).
 Its band is too dense for the detailed router to take new cells on the routed database: two rounds with new cells (165 clock buffers that split its long leaves, and 47 repair and hold buffers) each stopped after about an hour with DRT-1231 on one flop pin, so that partition is repaired by swaps alone, and its data slew misses stay listed.

@@ -120,3 +120,9 @@ r38,palisade_vrf_b,7_grt (tree of f9abccc; route stage at 10% slew margin),7.7,0
 r38,palisade_vrf_b,8_finish (same build),-17.2,-27.0,-16.3,,1,,21065,,0.0
 r38,palisade_vrf_b,7_grt (flow of f9abccc),6.5,0.0,1.4,0,,3071.9,21079,87.9,0.0
 r38,palisade_vrf_b,final (flow of f9abccc),5.8,0.0,-0.5,,1,,21079,,0.8
+r39,palisade_vrf,7_grt (flow of e1b4b86),15.0,0.0,-7.2,0,,3142.4,20888,88.0,0.0
+r39,palisade_vrf,8_finish (flow of e1b4b86),-3.4,-3.4,-8.1,,0,,20888,,0.0
+r39,palisade_vrf,final (flow of e1b4b86),12.9,0.0,-4.0,,0,,20888,,0.0
+r39,palisade_vrf_b,7_grt (flow of e1b4b86),6.5,0.0,1.8,0,,3196.4,21562,88.1,0.0
+r39,palisade_vrf_b,8_finish (flow of e1b4b86),-30.1,-53.5,-14.4,,0,,21562,,0.0
+r39,palisade_vrf_b,final (flow of e1b4b86),20.2,0.0,-4.6,,0,,21562,,0.1

@@ -7,14 +7,14 @@ It is built as a bank partition placed four times, a compress partition and a to
 ![Routed bank group, 80 x 134.19 um](doc/images/vrf_bank_group_routed.png)
 
 The picture shows the routed bank group (run r21), drawn from its GDS on M2 to M6 by `make pictures`: the four SRAMs in two columns at the north, their pins facing the central channel, and the queues below them.
-The routed compress partition (r32), the routed top with its partitions' layouts (r35) and revision B (r36) are in `doc/images/vrf_compress_routed.png`, `doc/images/palisade_vrf_routed.png` and `doc/images/palisade_vrf_b_routed.png`, drawn by `make pictures`.
+The routed compress partition (r32), the routed top with its partitions' layouts and revision B (both r39, flow of e1b4b86) are in `doc/images/vrf_compress_routed.png`, `doc/images/palisade_vrf_routed.png` and `doc/images/palisade_vrf_b_routed.png`, drawn by `make pictures`.
 
 ## Targets and results
 
 The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
 The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
 The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B (`palisade_vrf_b`) was built with the flow of 2ec47e2 in r36 and misses sign-off on three slew pins. In r37 every level was built again on a new machine: both partitions came out byte for byte as signed off and pass their whole runs again, and the ECO round gained the clock-leaf and slew steps meant for revision B's misses (commits dd7d51b to 25aa8cd), whose detailed routes stalled at both tops, so that the tops keep them off; with them off, revision A came out of the flow of f52a857 with r35's figures and passes its whole run again on the new machine (r37).
-In r38 the top's tree, route and ECO settings changed for revision B's misses (commit f9abccc); revision B is being built again with that flow, and revision A's figures and sign-off are still those of the flow of f52a857 (r35, r37), since it has not yet been routed with f9abccc.
+In r38 and r39 the top's tree, route and ECO settings changed for revision B's misses (commits f9abccc and e1b4b86), and in r39 both tops were built with the flow of e1b4b86 and run through `signoff`: revision B then meets its slew limits but misses hold, port skew and VDD drop, and revision A misses hold and port skew where its build with the flow of f52a857 passed (r35, r37). The `palisade_vrf` column below keeps r35's signed-off figures, from the flow of 2ec47e2 and again of f52a857; the flow at the head of this repository does not reproduce them (r39).
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -51,17 +51,18 @@ In r35, built again from a clean checkout with the tree stage's buffers free to 
 Flat timing across the levels (`make flat-timing-palisade_vrf`, the levels' final netlists with their SPEFs stitched at the partition pins) on r35 meets setup and hold in both modes at both corners (worst hold +1.6 ps, functional mode at the fast corner; r34 missed it by 12.2 ps).
 Revision B (`palisade_vrf_b`): the same design on a die cut from the north to 94% of revision A's height and down to the row grid (172.26 um against 183.33 um, 6.04%), with the same partitions' views. Its placed database passes the floorplan check and keeps every south, east and west pin of revision A's routed top, with the AXI4-Lite pins on their tracks along the new edge (`make compare-pins`); routed (r36), its 16 chains shift, every cell keeps its data connections, and `make compare-revisions` finds all 1,126 south, east and west pins unchanged and the 106 AXI4-Lite pins on their tracks. Its first whole sign-off run (r36) passes slack (setup +52.7 ps, hold +1.5 ps), port skew (57.3 ps), the drop, DRC, LVS and levels, and fails on one clock pin's slew at TT (115.9 ps against 60 ps) and two clock-gate enable pins' data slew at SS (326.0 and 322.1 ps against 320 ps), listed in `signoff/pending`.
 Reading r36's misses on revision B (r37): the clock pin's leaf buffer stood in the south channel, across the compress partition from its only flop, where the tree stage's centring rule had put it; the two enables share one long net whose driver the ECO round's Vt swaps had taken just under 320 ps in the flow's extraction, and sign-off read 2 to 6 ps more. The ECO round can now estimate every register clock pin's slew at TT from the slow corner and move or upsize the buffer of a leaf over 55 ps (on revision B it finds exactly that leaf, at 117.2 ps against sign-off's 115.9), and keep a slew margin in its swaps for slew, with the drivers that they leave resized. At the tops the detailed routes of those rounds stalled (revision A, 242 resized drivers: 447 violations after 9 passes; revision B, one moved buffer: 639 after 4), so both steps are off there and the round is as in r35 and r36.
-Revision B's misses are now met before the ECO round (r38, flow of f9abccc): the tree stage takes a buffer whose median falls on a partition to the edge nearest its loads, after which the ECO round's TT estimate finds no clock leaf over 55 ps on revision B; the top's route stage repairs slew again after setup repair, whose buffer removal had left the enables' net at 455 ps at global route, and at a 30% margin, since global route read the drivers of the compress partition's 180 um input buses at up to 356 ps where the finish stage's extraction read 435 ps; and the tops' ECO round no longer reroutes the route stage's last markers, since that round's detailed route stalls as its other rounds did (288 violations two fifths into its first pass). Two copies of that round, with the route stage's routing layers and with the guides cleared or kept, stalled alike; the violations lie at clock pins on M1 and M2, on the 200 clock nets that carry the tree builder's non-default rule, and a third copy with those rules taken off did not stall. Built with f9abccc (r38), revision B keeps its clock leaf mended, but after the ECO round's swaps 113 pins stay over the slew limit in the round's own extraction (216 before the swaps, against 695 with the old margin), the worst at the partitions' input pins at up to 542 ps, hold misses by 0.5 ps and one router marker stands, so no sign-off run of it was made.
+Revision B's misses were read again in r38: the tree stage of f9abccc takes a buffer whose median falls on a partition to the edge nearest its loads, after which no clock leaf stands over 55 ps at TT by the ECO round's estimate, and the route stage repairs slew again after setup repair and at a 30% margin. That build still left 113 pins over the slew limit after the ECO round, nearly all partition input pins. Their cause (r39): the partitions' timing views give their input pins no slew limit, so the route stage's design repair judged nets such as `beat_data[24]`, which runs 170 um along the compress partition's south edge from its west pin to its east pin, at their drivers only, while sign-off holds every pin to 320 ps. The route stage now sets that limit on the whole design at a top (commit e1b4b86), which inserted 588 repeaters on revision B. The ECO round's detailed route at the tops stalled on the clock nets' non-default rule (r38); the round now takes the rule off while it routes and restarts a route that stops on DRT-1231, but a round that resized 128 bus drivers on revision B still ended with 226 violations in the south channel (r39), so the tops' rounds keep resizing and new cells off.
+Sign-off of both tops with the flow of e1b4b86 (r39): revision B passes electrical and clock-pin slew, both of which it missed in r36, and everything else but hold at FF (-4.6 ps, 4 endpoints, a bare scan shift wire between two command-queue flops), port skew (78.3 ps against 62.5 ps) and VDD drop (1.23% against 1%); revision A passes everything but hold at FF (-4.0 ps, 23 endpoints, from input port `rd_reg[4]`) and port skew (65.2 ps). The misses stand in `signoff/pending` with their figures; the DRC lines of both runs are in the run record (`runs/r39_partition_pin_slew.rst`).
 The partition clk pins' spread at the top (11.8 ps at the tree stage, 52.5 ps after routing) comes from the clock spine: the tree stage estimates its four 100 um stages on M6, and detailed routing put them on M4, whose resistance is 1.7 times as high, so the east partitions arrive up to 18 ps later than estimated (r37).
 CI passes.
 
 Open, most important first:
 
-1. Revision B's misses: the tree stage of f9abccc mends the clock leaf, but its build (r38) still leaves 113 slew pins, a hold miss of 0.5 ps and one router marker after the ECO round, which needs new or resized cells at the top and so an ECO route that does not stall (item 3); its pending rows stay until a whole run passes. Its flat timing and IR stack-up are not yet run.
-2. Revision A with the flow of f9abccc: its tree changes under the new centring rule, so it must be routed and signed off again; its signed-off database is r37's, from the flow of f52a857.
-3. The ECO round's detailed route at the tops stalls at a few hundred violations even for one net (r37, r38), so the round's clock, resize and marker steps stay off there. The violations lie at the pins of the 200 clock nets to which the tree builder gives a non-default rule, and a copy of the marker round with those rules taken off stood at 0 violations halfway through its first pass (r38); the round does not yet take them off.
-4. `make signoff` has not run as one command end to end; the rebuilds of r35 and r37 ran its make targets level by level.
-5. The clock spine's routing layer (M4 against the estimate's M6) is not yet fixed in the tree stage or the route stage; port skew and slack passed with it in r35.
+1. Both tops with the flow at the head (e1b4b86) miss sign-off (r39): hold at FF by 4.0 ps (revision A) and 4.6 ps (revision B), which the ECO round cannot mend without new cells at the top; port skew at SS (65.2 and 78.3 ps against 62.5 ps), which the tree stage of f9abccc moved from r35's 41.1 ps; and revision B's VDD drop (1.23%), new since r36's build. Revision A's passing build (r35, r37) is of the flow of f52a857. The pending rows stay until whole runs pass; flat timing, the IR stack-up and the scan shift were not run on the r39 databases.
+2. The ECO round cannot route many nets again at the tops: with the clock nets' non-default rule off it no longer stalls on one net, but its route of 739 nets after resizing the south channel's bus drivers ended at 226 violations (r39). New cells at the top therefore need room in the south channel, or the route stage must leave nothing for them to do.
+3. `make signoff` has not run as one command end to end; the rebuilds of r35, r37 and r39 ran its make targets level by level.
+4. The clock spine's routing layer (M4 against the estimate's M6) is not yet fixed in the tree stage or the route stage.
+5. The partitions' timing views carry no slew limit on their input pins; the top's route stage sets one on the whole design in their place.
 6. `signoff/pending` keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
 
 The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
