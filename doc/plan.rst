@@ -905,6 +905,13 @@ Only the nets of moved and resized cells, and the nets that pass over them, are 
 The partitions keep no slew margin.
 At the tops the resize step and new cells stay off (``flow/config/palisade_vrf_eco.tcl``): with them on, revision B's round resized 128 drivers of the compress partition's south-channel buses, and its detailed route of the 739 nets that this touched ended with 226 violations that stood from its second pass to its 64th, shorts against the supply straps and cut spacing along the south channel (run r39). The clock-leaf step and the marker round are on, and the swaps for slew keep 10 ps of margin, since sign-off read two of revision B's enables 2 to 6 ps over the limit where the round had swapped them just under it (run r36).
 The round's detailed routes at the tops used to stall on the tree builder's non-default rule, which 200 of the top's clock nets carry: with the other nets' guides cleared or kept and the route stage's layers set alike, a copy of revision B's marker round stood at 611 violations after two passes, all but one M1 and M2 spacing at clock pins, and a copy with the rule off those nets ended its first pass with only the short it was mending (run r38). A level's ECO settings may therefore take the rule off for the round's detailed routes (``eco_clear_clock_ndr``, set at the tops), and it goes back on afterwards. A detailed route that stops on DRT-1231 (a pin with no access point, seen once on revision B's round in r39 on a flop's SE pin that no changed cell abutted) has the nets of that pin's cell taken off and routed again, and starts over, twice at most.
+Two more steps serve the tops (run r40, ``flow/config/palisade_vrf_eco.tcl``).
+Sign-off holds each register on a port path within 5% of the period (62.5 ps) of the mean clock arrival, and the tops' trees of r39 missed it at the slow corner: the lanes of the ingress and read port in the south channel stood up to 65 ps after the mean, behind the delay buffers that the tree stage had given them while they were early, and on revision B single-flop leaves of the command queue's first entry up to 78.3 ps before it.
+The round finds the port registers as the ends of the paths from the inputs and the starts of the paths to the outputs (on r39's routed tops this found sign-off's own worst register, figure and count), and while one stands beyond the limit less 20 ps at the slow or the fast corner it swaps one buffer of its clock path, the deepest whose registers below all stand on the same side of the mean, to its faster Vt twin for a late register and its slower one for an early register; buffers above a partition's clk pin and the clock gates stay.
+Its swaps keep the routing, as the other swaps do.
+Revision B's static drop on VDD (1.23%, r39) stood at a register-tree buffer at the east end of the 5.7 um rail rows in the channel between the second and third bank groups, 3.5 um along the M1 and M2 rails (about 28 ohm/um together) from the only M5 strap of those rows, where a channel wider than the strap pitch keeps every cell within 2.7 um of a strap.
+The round moves each clock buffer that stands further than 2.7 um from the nearest M5 strap of either supply to the nearest free run of sites within 1.35 um of that strap, in its own row or a near row of the same channel, and routes its nets again; the legaliser is not run on those spots, since it moved such a buffer back down into the full row at the channel's foot although the spot passed the placement check.
+A round that placed hold buffers alone after these swaps, with the clock nets' rule off, was tried on both tops in r40 and left hold far worse after its extraction (-40.1 ps on revision A, with 55 router markers left, and -49.7 ps on revision B), so the tops' rounds place no new cells.
 Revision B's slew misses are met in the route stage.
 The partitions' timing views give their input pins no slew limit, so design repair at the top judged the nets into them at their drivers only, while sign-off holds every pin to the libraries' 320 ps: revision B's global-route database read 97 pins over 320 ps with the limit set on the whole design, where design repair had ended with none left, among them ``rd_row[5]`` at 499 ps at the end of a 265 um net from one driver to the four bank groups, and the ``beat_data`` nets, each of which runs 170 um along the compress partition's south edge from its west pin to its east pin (run r39). The route stage therefore sets that limit on the whole design at a level with partitions; on revision B design repair then inserted 588 buffers in 302 nets in place of 57, and sign-off passed every electrical item (run r39).
 The tops also repair slew at a margin of 30% (``route_slew_margin_pct``), which on revision B's global-route database resized 270 drivers and added 40 buffers and took those drivers to 190 ps or less, and repair it again after setup repair (``route_repair_design_after_setup``), whose buffer removal had left the net of r36's two enable misses at 455 ps at global route.

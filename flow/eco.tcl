@@ -504,6 +504,343 @@ if {[dict size $slow_leaves]} {
 }
 puts "clock leaves mended: $clock_leaves_fixed"
 
+# clock buffers beside the supply straps
+# Sign-off's static drop on revision B's VDD was 8.62 mV against 7.0 mV (1.23%, run r39) at a BUFx8 of
+# the register tree (22.8 uW) at the east end of the rail rows in the channel between the second and
+# third bank groups. Those rows are 5.7 um long and meet one M5 strap of each supply, 1.6 um from
+# their west end, so the buffer drew its current 3.5 um along the rows' M1 and M2 rails (1.27 and
+# 0.83 ohm a square, 18 nm wide: about 28 ohm/um together), while in the channels that are wider
+# than the strap pitch no cell stands more than half the pitch (2.7 um) from a strap. A level's ECO
+# settings give eco_strap_reach_um and eco_strap_layer to move each clock buffer or inverter whose
+# centre stands further than that from the nearest vertical strap of either supply on that layer,
+# among the straps that span its row, to within half that reach of the strap, on its own side. Only
+# the moved cells are legalised and only their nets, and those over them, are routed again.
+set strap_moves 0
+if {[info exists eco_strap_reach_um]} {
+  set straps {}
+  foreach supply {VDD VSS} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net eq "NULL"} {
+      error "the database has no supply net $supply"
+    }
+    foreach swire [$supply_net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $eco_strap_layer
+              || [$wire xMax] - [$wire xMin] > [$wire yMax] - [$wire yMin]} {
+          continue
+        }
+        dict lappend straps $supply [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      }
+    }
+    if {![dict exists $straps $supply]} {
+      error "$supply has no vertical strap on $eco_strap_layer"
+    }
+  }
+  set reach [expr {round($eco_strap_reach_um * $units)}]
+  # the nearest strap of each supply that spans a cell's rows: {distance strap_x} for the further one
+  proc strap_offset {inst} {
+    global straps
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set worst {-1 0}
+    dict for {supply lines} $straps {
+      set best {}
+      foreach line $lines {
+        lassign $line line_x y0 y1
+        if {$y0 <= [$box yMax] && $y1 >= [$box yMin]
+              && ($best eq "" || abs($line_x - $x) < [lindex $best 0])} {
+          set best [list [expr {abs($line_x - $x)}] $line_x]
+        }
+      }
+      if {$best eq ""} {
+        set best [list 1000000000 $x]
+      }
+      if {[lindex $best 0] > [lindex $worst 0]} {
+        set worst $best
+      }
+    }
+    return $worst
+  }
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {$clock_driver && [lindex [strap_offset $inst] 0] > $reach} {
+      lappend far $inst
+    }
+  }
+  puts [format "clock buffers more than %.1f um from a %s strap: %d" $eco_strap_reach_um $eco_strap_layer [llength $far]]
+  if {[llength $far]} {
+    set strap_before [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    # The rows at the foot of a narrow channel are full, where the legaliser put a buffer back
+    # almost where it stood, so each buffer goes to the nearest free run of sites within half the
+    # reach of its strap, in its own row or in the nearest rows of the same channel.
+    foreach inst $far {
+      lassign [strap_offset $inst] distance line_x
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [$box yMin]
+      set spot {}
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set low [expr {max([$row_box xMin], $line_x - $reach / 2 - $width / 2)}]
+        set high [expr {min([$row_box xMax] - $width, $line_x + $reach / 2 - $width / 2)}]
+        if {$low > $high || abs([$row_box yMin] - $y) > 20 * ([$row_box yMax] - [$row_box yMin])} {
+          continue
+        }
+        set low [expr {[$row_box xMin] + (($low - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set taken {}
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$other_box yMin] < [$row_box yMax] && [$other_box yMax] > [$row_box yMin]
+                && [$other_box xMax] > $low && [$other_box xMin] < $high + $width} {
+            lappend taken [list [$other_box xMin] [$other_box xMax]]
+          }
+        }
+        # The legaliser leaves no gap of a single site, and moved a buffer that would have left one.
+        lappend taken [list [expr {[$row_box xMin] - $site_width}] [$row_box xMin]] \
+          [list [$row_box xMax] [expr {[$row_box xMax] + $site_width}]]
+        for {set left $low} {$left <= $high} {incr left $site_width} {
+          set free 1
+          foreach span $taken {
+            lassign $span span_low span_high
+            if {($span_low < $left + $width && $span_high > $left)
+                  || ($span_low > $left + $width && $span_low < $left + $width + 2 * $site_width)
+                  || ($span_high < $left && $span_high > $left - 2 * $site_width)} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set cost [expr {abs([$row_box yMin] - $y) + abs($left + $width / 2 - $x)}]
+            if {$spot eq "" || $cost < [lindex $spot 0]} {
+              set spot [list $cost $left [$row_box yMin] [$row getOrient]]
+            }
+          }
+        }
+      }
+      if {$spot eq ""} {
+        puts "clock buffer [$inst getName]: no free sites within reach of a strap, so it stays"
+        continue
+      }
+      lassign $spot - left bottom orient
+      $inst setOrient $orient
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      incr strap_moves
+    }
+    # The spots are legal as found (the fill check at the end confirms it), and the legaliser is not
+    # run on them: on revision B's finish database it moved a buffer so placed, which check_placement
+    # passed, 1.1 um back down to the full row at the channel's foot.
+    foreach inst $far {
+      lassign [strap_offset $inst] distance
+      set box [$inst getBBox]
+      puts [format "clock buffer %s (%s) now at %.3f, %.3f um, %.2f um from a strap" [$inst getName] \
+        [[$inst getMaster] getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+        [expr {$distance / double($units)}]]
+    }
+    lassign [route_round $strap_before {} strap] markers antenna_nets strap_added strap_rerouted
+    set marker_report $eco_dir/strap_route_drc.rpt
+    incr rerouted $strap_rerouted
+    extract_to $eco_dir/strap.spef
+  }
+}
+puts "clock buffers moved beside a strap: $strap_moves"
+
+# port skew by Vt
+# Sign-off holds the clock arrival at each register on a port path within 5% of the period of the
+# mean arrival at the level's registers, at every corner (62.5 ps at 800 MHz). The tops' trees of
+# run r39 missed it at the slow corner: on revision A the lanes of the ingress and read port in the
+# south channel were clocked up to 65.2 ps after the mean, behind the delay buffers that the tree
+# stage had given them while they were early, and on revision B the same lanes up to 65 ps after it
+# and single-flop leaves of the command queue's first entry 78.3 ps before it. A level's ECO
+# settings turn the step on with eco_port_skew_margin_ps. Each port register beyond the limit less
+# that margin, at the slow or the fast corner, has one buffer of its clock path swapped: the deepest
+# whose registers below all stand on the same side of the mean, to its faster twin for a late one
+# and its slower twin for an early one. The arrivals are measured again after each round, until no
+# port register is beyond or no such buffer is left. Buffers above a partition's clk pin stay, since
+# the partitions' flops are clocked through them, and so do the clock gates. A swap keeps the
+# routing, and the faster twins count towards the level's SLVT share. The port registers are the
+# ends of the paths from the inputs and the starts of the paths to the outputs, leaving out the
+# clock ports and the ports that eco_port_skew_skip_ports lists, which carry no port budget. On the
+# routed tops of run r39, this measure found the same worst register, figure and count of
+# registers over the limit as sign-off (65.2 ps and 33 on revision A, 78.3 ps and 126 on B).
+proc clock_driver_pin {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach net_pin [get_pins -of_objects $net] {
+    if {[$net_pin is_driver]} {
+      return $net_pin
+    }
+  }
+  # a net driven by a port
+  return ""
+}
+# the cells of a clock pin's path, from the pin's driver up to the port
+proc clock_path_cells {pin} {
+  set cells {}
+  set at $pin
+  while {1} {
+    set driver [clock_driver_pin $at]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      break
+    }
+    set inst [$driver instance]
+    lappend cells $inst
+    set at [$inst find_pin A]
+    if {$at eq "NULL"} {
+      set at [$inst find_pin CLK]
+    }
+    if {$at eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+proc port_register_clock_pins {skip_ports} {
+  set registers {}
+  set skip $skip_ports
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend skip [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [get_ports -filter "direction == output" *] {
+    if {[get_full_name $port] ni $skip} {
+      lappend outputs $port
+    }
+  }
+  set ends {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend ends [$path_end pin]
+  }
+  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend ends [[[$path_end path] start_path] pin]
+  }
+  foreach pin $ends {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set clock_pin [[$pin instance] find_pin CLK]
+    if {$clock_pin ne "NULL"} {
+      dict set registers [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict values $registers
+}
+set port_skew_swaps 0
+if {[info exists eco_port_skew_margin_ps]} {
+  set skip_ports [expr {[info exists eco_port_skew_skip_ports] ? $eco_port_skew_skip_ports : {}}]
+  set port_pins [port_register_clock_pins $skip_ports]
+  set fixed {}
+  foreach partition $partition_blackboxes {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition" *] -filter "name == clk"] {
+      foreach cell [clock_path_cells $pin] {
+        dict set fixed [get_full_name $cell] 1
+      }
+    }
+  }
+  puts [format "port registers: %d; clock cells above a partition: %d" [llength $port_pins] [dict size $fixed]]
+  for {set round 0} {$round < 12} {incr round} {
+    set chosen {}
+    set report {}
+    foreach clock [all_clocks] {
+      if {[$clock is_virtual]} {
+        continue
+      }
+      lassign [::clock_arrival::measure $clock] name pins means
+      if {![dict size $means]} {
+        continue
+      }
+      set limit [expr {0.05 * [$clock period] * 1e12 - $eco_port_skew_margin_ps}]
+      set offset {}
+      set below {}
+      dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+          dict set offset $pin $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+        foreach cell [clock_path_cells $pin] {
+          dict lappend below [get_full_name $cell] [dict get $offset $pin]
+        }
+      }
+      set over 0
+      set latest 0.0
+      set earliest 0.0
+      foreach pin $port_pins {
+        if {![dict exists $offset $pin]} {
+          continue
+        }
+        set offsets [dict values [dict get $offset $pin]]
+        set late [tcl::mathfunc::max {*}$offsets]
+        set early [tcl::mathfunc::min {*}$offsets]
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+        if {$late > $limit} {
+          set side late
+        } elseif {$early < -$limit} {
+          set side early
+        } else {
+          continue
+        }
+        incr over
+        foreach cell [clock_path_cells $pin] {
+          set cell_name [get_full_name $cell]
+          set master [get_name [$cell liberty_cell]]
+          if {[dict exists $fixed $cell_name] || ![regexp {^(BUF|INV|CKINV)} $master]} {
+            continue
+          }
+          set all [concat {*}[lmap corners [dict get $below $cell_name] {dict values $corners}]]
+          if {($side eq "late" && [tcl::mathfunc::min {*}$all] <= 0) \
+                || ($side eq "early" && [tcl::mathfunc::max {*}$all] >= 0)} {
+            continue
+          }
+          set twin [expr {$side eq "late" ? [faster_twin $master] : [slower_twin $master]}]
+          if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} {
+            continue
+          }
+          dict set chosen $cell_name [list $cell $twin]
+          break
+        }
+      }
+      lappend report [format "%s %d over %.1f ps, latest %+.1f, earliest %+.1f" $name $over $limit $latest $earliest]
+    }
+    puts "port skew round $round: [join $report {; }]; buffers to swap [dict size $chosen]"
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {cell_name change} $chosen {
+      lassign $change cell twin
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr port_skew_swaps
+    }
+  }
+  # the port budgets count from the register nearest the new mean
+  read_sdc $::env(SDC_FILE)
+  set_false_path -from [get_ports scan_en]
+}
+puts "clock buffers swapped for port skew: $port_skew_swaps"
+
 # setup by Vt
 # Every cell of a path that misses setup is swapped to its faster twin, from the endpoint back,
 # while hold keeps its floor, and the paths are found again until none fails or nothing changes.
@@ -720,7 +1057,34 @@ set place_new_cells [expr {$level ne "vrf_compress"}]
 if {[info exists eco_new_cells]} {
   set place_new_cells $eco_new_cells
 }
-if {!$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
+# A level whose settings give eco_new_cells as "hold" places hold buffers alone, up to
+# eco_hold_buffer_percent of its cells (1% unless given), while hold fails after the swaps. On the
+# tops of run r39 the swaps left hold at -4.0 and -4.6 ps, on input paths whose cells were already
+# at the slowest Vt and on scan paths with no cell between two flops, and a round that routed a few
+# hundred nets again there had stalled only on the clock nets' non-default rule, which the round
+# now takes off (eco_clear_clock_ndr).
+set hold_only [expr {$place_new_cells eq "hold"}]
+if {$hold_only} {
+  set place_new_cells 0
+  if {$hold_wns < 0} {
+    set hold_percent [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 1}]
+    set before [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_percent
+    set_dont_use [get_lib_cells $hold_cells]
+    legalise_changed $before
+    lassign [route_round $before {} hold] markers antenna_nets hold_added hold_rerouted
+    set marker_report $eco_dir/hold_route_drc.rpt
+    incr added $hold_added
+    incr rerouted $hold_rerouted
+    extract_to $eco_dir/hold.spef
+    set hold_wns [worst_hold]
+    set setup_wns [sta::worst_slack -max -scene slow]
+    puts [format "after the hold buffers: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+  }
+} elseif {!$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
   puts "no new cells are placed on $level, so the misses after the swaps stand"
 }
 if {$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
@@ -794,5 +1158,13 @@ puts $channel "eco_cells_faster $faster"
 puts $channel "eco_cells_added $added"
 puts $channel "eco_cells_resized $resized"
 puts $channel "eco_clock_leaves_mended $clock_leaves_fixed"
+# Only a level whose round measures port skew records its swaps, so that the partitions' metrics,
+# which the top's stages read, stay as they were.
+if {[info exists eco_port_skew_margin_ps]} {
+  puts $channel "eco_port_skew_swaps $port_skew_swaps"
+}
+if {[info exists eco_strap_reach_um]} {
+  puts $channel "eco_strap_moves $strap_moves"
+}
 puts $channel "eco_nets_rerouted $rerouted"
 close $channel

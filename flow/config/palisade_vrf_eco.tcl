@@ -25,9 +25,32 @@ set eco_clock_leaves 1
 
 # new cells
 # The backend settings place no new cells in the top's round (flow/config/palisade_vrf_backend.tcl,
-# from run r27's stalled route of 96 new cells), for the same reason.
+# from run r27's stalled route of 96 new cells, with the clock nets' rule on). A round that placed
+# hold buffers alone (eco_new_cells hold, up to 1% of the cells) after the port-skew swaps below was
+# tried on both tops in run r40: on revision A it placed 103 buffers, its detailed route ended with
+# 55 markers and its marker round stopped on DRT-0626, and on revision B it placed 56, routed clean,
+# and the extraction after it read hold at -49.7 ps, against -14.3 ps before it. New cells stay off.
 set eco_new_cells 0
+
+# port skew
+# Port registers beyond 42.5 ps of the mean clock arrival (the limit of 62.5 ps less 20) get Vt swaps
+# of their clock buffers (flow/eco.tcl). On the routed tops of run r39 a trial of the step took the
+# latest port register from +65.2 to +42.4 ps on revision A and revision B's from +65.4 and -78.3 ps
+# to +41.3 and -46.1 ps, with setup unchanged; in the round of run r40, which swaps buffers only,
+# revision A took 82 swaps (+65.2 to +40.3 ps) and revision B 86 (+59.1 and -80.5 to +41.6 and
+# -48.7 ps, two registers left beyond 42.5 ps). The reset inputs, timed by
+# set_max_delay alone, and scan_en, held constant in both modes, carry no port budget.
+set eco_port_skew_margin_ps 20.0
+set eco_port_skew_skip_ports {rst_n aresetn scan_en}
 
 # router markers
 # The markers that the route stage leaves are routed again alone, as at the partitions.
 set eco_marker_round 1
+
+# clock buffers beside the supply straps
+# Revision B's static drop on VDD (1.23% against 1%, run r39) stood at a register-tree buffer 3.5 um
+# along the rails from the only M5 strap of the short rows in a channel between bank groups, where
+# elsewhere no cell stands more than half the strap pitch of 5.4 um from one (flow/eco.tcl). On the
+# routed tops of run r39, four clock buffers of revision B and three of revision A stood further.
+set eco_strap_reach_um 2.7
+set eco_strap_layer M5
