@@ -126,5 +126,7 @@ r39,palisade_vrf,final (flow of e1b4b86),12.9,0.0,-4.0,,0,,20888,,0.0
 r39,palisade_vrf_b,7_grt (flow of e1b4b86),6.5,0.0,1.8,0,,3196.4,21562,88.1,0.0
 r39,palisade_vrf_b,8_finish (flow of e1b4b86),-30.1,-53.5,-14.4,,0,,21562,,0.0
 r39,palisade_vrf_b,final (flow of e1b4b86),20.2,0.0,-4.6,,0,,21562,,0.1
-r40,palisade_vrf,final (flow of 4d917b9),13.1,0.0,-4.6,,0,,20888,,0.4
-r40,palisade_vrf_b,final (flow of 4d917b9),14.3,0.0,-14.3,,0,,21562,,0.4
+r40,palisade_vrf,final with the strap step (flow of 4d917b9),13.1,0.0,-4.6,,0,,20888,,0.4
+r40,palisade_vrf_b,final with the strap step (flow of 4d917b9),14.3,0.0,-14.3,,0,,21562,,0.4
+r40,palisade_vrf,final (flow of 021564f),12.9,0.0,-4.6,,0,,20888,,0.4
+r40,palisade_vrf_b,final (flow of 021564f),20.2,0.0,-4.6,,0,,21562,,0.5

@@ -14,7 +14,7 @@ The routed compress partition (r32), the routed top with its partitions' layouts
 The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
 The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
 The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B (`palisade_vrf_b`) was built with the flow of 2ec47e2 in r36 and misses sign-off on three slew pins. In r37 every level was built again on a new machine: both partitions came out byte for byte as signed off and pass their whole runs again, and the ECO round gained the clock-leaf and slew steps meant for revision B's misses (commits dd7d51b to 25aa8cd), whose detailed routes stalled at both tops, so that the tops keep them off; with them off, revision A came out of the flow of f52a857 with r35's figures and passes its whole run again on the new machine (r37).
-In r38 and r39 the top's tree, route and ECO settings changed for revision B's misses (commits f9abccc and e1b4b86), and in r39 both tops were built with the flow of e1b4b86 and run through `signoff`: revision B then meets its slew limits but misses hold, port skew and VDD drop, and revision A misses hold and port skew where its build with the flow of f52a857 passed (r35, r37). The `palisade_vrf` column below keeps r35's signed-off figures, from the flow of 2ec47e2 and again of f52a857; the flow at the head of this repository does not reproduce them (r39).
+In r38 and r39 the top's tree, route and ECO settings changed for revision B's misses (commits f9abccc and e1b4b86), and in r39 both tops were built with the flow of e1b4b86 and run through `signoff`: revision B then meets its slew limits but misses hold, port skew and VDD drop, and revision A misses hold and port skew where its build with the flow of f52a857 passed (r35, r37). In r40 the tops' ECO round gained Vt swaps of clock buffers for port skew (commits 4d917b9 and 021564f), and both tops, rebuilt from r39's finish databases with the flow of 021564f, pass port skew and miss hold by 4.7 and 4.6 ps; revision B still misses its VDD drop. The `palisade_vrf` column below keeps r35's signed-off figures, from the flow of 2ec47e2 and again of f52a857; the flow at the head of this repository does not reproduce them (r39).
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -53,13 +53,14 @@ Revision B (`palisade_vrf_b`): the same design on a die cut from the north to 94
 Reading r36's misses on revision B (r37): the clock pin's leaf buffer stood in the south channel, across the compress partition from its only flop, where the tree stage's centring rule had put it; the two enables share one long net whose driver the ECO round's Vt swaps had taken just under 320 ps in the flow's extraction, and sign-off read 2 to 6 ps more. The ECO round can now estimate every register clock pin's slew at TT from the slow corner and move or upsize the buffer of a leaf over 55 ps (on revision B it finds exactly that leaf, at 117.2 ps against sign-off's 115.9), and keep a slew margin in its swaps for slew, with the drivers that they leave resized. At the tops the detailed routes of those rounds stalled (revision A, 242 resized drivers: 447 violations after 9 passes; revision B, one moved buffer: 639 after 4), so both steps are off there and the round is as in r35 and r36.
 Revision B's misses were read again in r38: the tree stage of f9abccc takes a buffer whose median falls on a partition to the edge nearest its loads, after which no clock leaf stands over 55 ps at TT by the ECO round's estimate, and the route stage repairs slew again after setup repair and at a 30% margin. That build still left 113 pins over the slew limit after the ECO round, nearly all partition input pins. Their cause (r39): the partitions' timing views give their input pins no slew limit, so the route stage's design repair judged nets such as `beat_data[24]`, which runs 170 um along the compress partition's south edge from its west pin to its east pin, at their drivers only, while sign-off holds every pin to 320 ps. The route stage now sets that limit on the whole design at a top (commit e1b4b86), which inserted 588 repeaters on revision B. The ECO round's detailed route at the tops stalled on the clock nets' non-default rule (r38); the round now takes the rule off while it routes and restarts a route that stops on DRT-1231, but a round that resized 128 bus drivers on revision B still ended with 226 violations in the south channel (r39), so the tops' rounds keep resizing and new cells off.
 Sign-off of both tops with the flow of e1b4b86 (r39): revision B passes electrical and clock-pin slew, both of which it missed in r36, and everything else but hold at FF (-4.6 ps, 4 endpoints, a bare scan shift wire between two command-queue flops), port skew (78.3 ps against 62.5 ps) and VDD drop (1.23% against 1%); revision A passes everything but hold at FF (-4.0 ps, 23 endpoints, from input port `rd_reg[4]`) and port skew (65.2 ps). The misses stand in `signoff/pending` with their figures; the DRC lines of both runs are in the run record (`runs/r39_partition_pin_slew.rst`).
+Reading r39's misses and mending two of them (r40, `runs/r40_port_skew_and_straps.rst`): the late port registers of both tops are the south channel's ingress and read-port lanes, behind delay buffers that the tree stage gave that branch while it was early, and revision B's early ones two single-flop leaves of the command queue's first entry. The ECO round now swaps one clock buffer of each port register beyond 42.5 ps of the mean at a time, the deepest whose registers below all stand on its side, to its faster or slower Vt twin; on the routed tops this took revision A's latest port register from +65.2 to +40.2 ps (81 swaps) and revision B's from +59.1 and -80.5 ps to +45.9 and -47.3 ps (86 swaps), with setup unchanged, and both sign-off runs of r40 pass port skew, so those pending rows are gone. Revision B's VDD hotspot is a register-tree buffer at the east end of the 5.7 um rail rows between bank groups 1 and 2, 3.5 um along the rails from their only M5 strap; an ECO step that moved it and three more clock buffers beside the strap brought sign-off's VDD drop to 0.86%, but the round's detailed route of those few nets left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check, so that step is off and the drop stays open. A round of hold buffers alone left hold at -40.1 and -49.7 ps after its extraction, so the tops still place no new cells in the round. Hold stays at -4.7 ps on revision A (28 endpoints, input paths into the late south lanes whose cells are already RVT, and one scan shift at -0.6 ps at SS whose launch the swaps moved earlier) and -4.6 ps on revision B (7 endpoints, bare scan shift wires).
 The partition clk pins' spread at the top (11.8 ps at the tree stage, 52.5 ps after routing) comes from the clock spine: the tree stage estimates its four 100 um stages on M6, and detailed routing put them on M4, whose resistance is 1.7 times as high, so the east partitions arrive up to 18 ps later than estimated (r37).
 CI passes.
 
 Open, most important first:
 
-1. Both tops with the flow at the head (e1b4b86) miss sign-off (r39): hold at FF by 4.0 ps (revision A) and 4.6 ps (revision B), which the ECO round cannot mend without new cells at the top; port skew at SS (65.2 and 78.3 ps against 62.5 ps), which the tree stage of f9abccc moved from r35's 41.1 ps; and revision B's VDD drop (1.23%), new since r36's build. Revision A's passing build (r35, r37) is of the flow of f52a857. The pending rows stay until whole runs pass; flat timing, the IR stack-up and the scan shift were not run on the r39 databases.
-2. The ECO round cannot route many nets again at the tops: with the clock nets' non-default rule off it no longer stalls on one net, but its route of 739 nets after resizing the south channel's bus drivers ended at 226 violations (r39). New cells at the top therefore need room in the south channel, or the route stage must leave nothing for them to do.
+1. Both tops with the flow at the head (021564f) miss sign-off on hold at FF by 4.7 ps (revision A, 28 endpoints) and 4.6 ps (revision B, 7 endpoints) (r40): input paths into late registers and bare scan shift wires, which Vt swaps cannot slow, and revision B misses its VDD drop (1.23%). Revision A's passing build (r35, r37) is of the flow of f52a857. The pending rows stay until whole runs pass; flat timing, the IR stack-up and the scan shift were not run on the r39 and r40 databases.
+2. The ECO round's detailed route is not usable at the tops: routing a few moved clock buffers again left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check and a few wires missing from the GDS (r40), and its route of 739 nets after resizing the south channel's bus drivers ended at 226 violations (r39). Hold buffers, resizing and the strap step for revision B's drop all wait on it; the next step is to find what the round's detailed route rewrites outside the nets that it is given.
 3. `make signoff` has not run as one command end to end; the rebuilds of r35, r37 and r39 ran its make targets level by level.
 4. The clock spine's routing layer (M4 against the estimate's M6) is not yet fixed in the tree stage or the route stage.
 5. The partitions' timing views carry no slew limit on their input pins; the top's route stage sets one on the whole design in their place.
