@@ -911,6 +911,8 @@ The round finds the port registers as the ends of the paths from the inputs and 
 Its swaps keep the routing, as the other swaps do.
 Revision B's static drop on VDD (1.23%, r39) stood at a register-tree buffer at the east end of the 5.7 um rail rows in the channel between the second and third bank groups, 3.5 um along the M1 and M2 rails (about 28 ohm/um together) from the only M5 strap of those rows, where a channel wider than the strap pitch keeps every cell within 2.7 um of a strap.
 The round moves each clock buffer that stands further than 2.7 um from the nearest M5 strap of either supply to the nearest free run of sites within 1.35 um of that strap, in its own row or a near row of the same channel, and routes its nets again; the legaliser is not run on those spots, since it moved such a buffer back down into the full row at the channel's foot although the spot passed the placement check.
+On revision B the step moved that buffer and three more, and sign-off read the drop on VDD at 0.86%, but the round's detailed route of their 34 nets left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check (revision A alike, with 10 nets), where databases whose round routed nothing pass it (r39, r40), so the step is off at the tops (``eco_strap_reach_um`` unset) until the round's detailed route is mended.
+With the port-skew swaps alone, both tops pass port skew in sign-off (40.2 and 46.7 ps, r40).
 A round that placed hold buffers alone after these swaps, with the clock nets' rule off, was tried on both tops in r40 and left hold far worse after its extraction (-40.1 ps on revision A, with 55 router markers left, and -49.7 ps on revision B), so the tops' rounds place no new cells.
 Revision B's slew misses are met in the route stage.
 The partitions' timing views give their input pins no slew limit, so design repair at the top judged the nets into them at their drivers only, while sign-off holds every pin to the libraries' 320 ps: revision B's global-route database read 97 pins over 320 ps with the limit set on the whole design, where design repair had ended with none left, among them ``rd_row[5]`` at 499 ps at the end of a 265 um net from one driver to the four bank groups, and the ``beat_data`` nets, each of which runs 170 um along the compress partition's south edge from its west pin to its east pin (run r39). The route stage therefore sets that limit on the whole design at a level with partitions; on revision B design repair then inserted 588 buffers in 302 nets in place of 57, and sign-off passed every electrical item (run r39).
