@@ -123,7 +123,10 @@ and 55.4 ps against 60 ps; drop 0.95% and 1.23%; setup +12.9 and +20.2 ps. The o
 is the check that asks for the two clock rows to go, so the rows ``palisade_vrf:clocks`` and
 ``palisade_vrf_b:clocks`` are removed; with that, everything that fails on either top is listed in
 ``signoff/pending``. The slack rows carry the new figures, and revision B's drop row its cause.
-Revision A's record row stands: its cell area (3031.5 um2) is that of r39.
+Revision A's record row stands: its cell area (3031.5 um2) is that of r39. With the rows removed,
+``signoff run signoff/palisade_vrf.toml -D top=palisade_vrf_b --only clocks`` gave
+``PASS  clocks  16 of 16 items passed`` (``SIGNOFF PARTIAL``, as for any ``--only`` run); no such
+run was made for revision A, whose clocks group failed only on its row.
 
 Not done
 --------
