@@ -472,8 +472,10 @@ if {[dict size $slow_leaves]} {
     if {$distance > $clock_move_um} {
       set width [[$driver getMaster] getWidth]
       set height [[$driver getMaster] getHeight]
-      $driver setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+      # a buffer that the tree stage fixed beside a strap is freed first, since the database refuses to
+      # move a fixed cell
       $driver setPlacementStatus PLACED
+      $driver setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
       puts [format "clock leaf %s: %s (%s) moved %.1f um beside its %d loads, worst pin %s at %.1f ps at TT by the estimate" \
         $net_name $driver_name $master $distance [llength $xs] $pin_name $estimate]
       incr clock_leaves_fixed
@@ -505,158 +507,10 @@ if {[dict size $slow_leaves]} {
 puts "clock leaves mended: $clock_leaves_fixed"
 
 # clock buffers beside the supply straps
-# Sign-off's static drop on revision B's VDD was 8.62 mV against 7.0 mV (1.23%, run r39) at a BUFx8 of
-# the register tree (22.8 uW) at the east end of the rail rows in the channel between the second and
-# third bank groups. Those rows are 5.7 um long and meet one M5 strap of each supply, 1.6 um from
-# their west end, so the buffer drew its current 3.5 um along the rows' M1 and M2 rails (1.27 and
-# 0.83 ohm a square, 18 nm wide: about 28 ohm/um together), while in the channels that are wider
-# than the strap pitch no cell stands more than half the pitch (2.7 um) from a strap. A level's ECO
-# settings give eco_strap_reach_um and eco_strap_layer to move each clock buffer or inverter whose
-# centre stands further than that from the nearest vertical strap of either supply on that layer,
-# among the straps that span its row, to within half that reach of the strap, on its own side. Only
-# the moved cells are legalised and only their nets, and those over them, are routed again.
-set strap_moves 0
-if {[info exists eco_strap_reach_um]} {
-  set straps {}
-  foreach supply {VDD VSS} {
-    set supply_net [$block findNet $supply]
-    if {$supply_net eq "NULL"} {
-      error "the database has no supply net $supply"
-    }
-    foreach swire [$supply_net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $eco_strap_layer
-              || [$wire xMax] - [$wire xMin] > [$wire yMax] - [$wire yMin]} {
-          continue
-        }
-        dict lappend straps $supply [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
-      }
-    }
-    if {![dict exists $straps $supply]} {
-      error "$supply has no vertical strap on $eco_strap_layer"
-    }
-  }
-  set reach [expr {round($eco_strap_reach_um * $units)}]
-  # the nearest strap of each supply that spans a cell's rows: {distance strap_x} for the further one
-  proc strap_offset {inst} {
-    global straps
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set worst {-1 0}
-    dict for {supply lines} $straps {
-      set best {}
-      foreach line $lines {
-        lassign $line line_x y0 y1
-        if {$y0 <= [$box yMax] && $y1 >= [$box yMin]
-              && ($best eq "" || abs($line_x - $x) < [lindex $best 0])} {
-          set best [list [expr {abs($line_x - $x)}] $line_x]
-        }
-      }
-      if {$best eq ""} {
-        set best [list 1000000000 $x]
-      }
-      if {[lindex $best 0] > [lindex $worst 0]} {
-        set worst $best
-      }
-    }
-    return $worst
-  }
-  set far {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set clock_driver 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_driver 1
-      }
-    }
-    if {$clock_driver && [lindex [strap_offset $inst] 0] > $reach} {
-      lappend far $inst
-    }
-  }
-  puts [format "clock buffers more than %.1f um from a %s strap: %d" $eco_strap_reach_um $eco_strap_layer [llength $far]]
-  if {[llength $far]} {
-    set strap_before [placement_snapshot]
-    remove_fillers
-    global_route -start_incremental
-    # The rows at the foot of a narrow channel are full, where the legaliser put a buffer back
-    # almost where it stood, so each buffer goes to the nearest free run of sites within half the
-    # reach of its strap, in its own row or in the nearest rows of the same channel.
-    foreach inst $far {
-      lassign [strap_offset $inst] distance line_x
-      set box [$inst getBBox]
-      set width [expr {[$box xMax] - [$box xMin]}]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [$box yMin]
-      set spot {}
-      foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        set site_width [[$row getSite] getWidth]
-        set low [expr {max([$row_box xMin], $line_x - $reach / 2 - $width / 2)}]
-        set high [expr {min([$row_box xMax] - $width, $line_x + $reach / 2 - $width / 2)}]
-        if {$low > $high || abs([$row_box yMin] - $y) > 20 * ([$row_box yMax] - [$row_box yMin])} {
-          continue
-        }
-        set low [expr {[$row_box xMin] + (($low - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
-        set taken {}
-        foreach other [$block getInsts] {
-          set other_box [$other getBBox]
-          if {$other ne $inst && [$other_box yMin] < [$row_box yMax] && [$other_box yMax] > [$row_box yMin]
-                && [$other_box xMax] > $low && [$other_box xMin] < $high + $width} {
-            lappend taken [list [$other_box xMin] [$other_box xMax]]
-          }
-        }
-        # The legaliser leaves no gap of a single site, and moved a buffer that would have left one.
-        lappend taken [list [expr {[$row_box xMin] - $site_width}] [$row_box xMin]] \
-          [list [$row_box xMax] [expr {[$row_box xMax] + $site_width}]]
-        for {set left $low} {$left <= $high} {incr left $site_width} {
-          set free 1
-          foreach span $taken {
-            lassign $span span_low span_high
-            if {($span_low < $left + $width && $span_high > $left)
-                  || ($span_low > $left + $width && $span_low < $left + $width + 2 * $site_width)
-                  || ($span_high < $left && $span_high > $left - 2 * $site_width)} {
-              set free 0
-              break
-            }
-          }
-          if {$free} {
-            set cost [expr {abs([$row_box yMin] - $y) + abs($left + $width / 2 - $x)}]
-            if {$spot eq "" || $cost < [lindex $spot 0]} {
-              set spot [list $cost $left [$row_box yMin] [$row getOrient]]
-            }
-          }
-        }
-      }
-      if {$spot eq ""} {
-        puts "clock buffer [$inst getName]: no free sites within reach of a strap, so it stays"
-        continue
-      }
-      lassign $spot - left bottom orient
-      $inst setOrient $orient
-      $inst setLocation $left $bottom
-      $inst setPlacementStatus PLACED
-      incr strap_moves
-    }
-    # The spots are legal as found (the fill check at the end confirms it), and the legaliser is not
-    # run on them: on revision B's finish database it moved a buffer so placed, which check_placement
-    # passed, 1.1 um back down to the full row at the channel's foot.
-    foreach inst $far {
-      lassign [strap_offset $inst] distance
-      set box [$inst getBBox]
-      puts [format "clock buffer %s (%s) now at %.3f, %.3f um, %.2f um from a strap" [$inst getName] \
-        [[$inst getMaster] getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
-        [expr {$distance / double($units)}]]
-    }
-    lassign [route_round $strap_before {} strap] markers antenna_nets strap_added strap_rerouted
-    set marker_report $eco_dir/strap_route_drc.rpt
-    incr rerouted $strap_rerouted
-    extract_to $eco_dir/strap.spef
-  }
-}
-puts "clock buffers moved beside a strap: $strap_moves"
+# The tops' tree stage moves clock buffers that stand far from a supply strap before routing
+# (flow/top_cts.tcl, flow/strap.tcl). A step of this round that moved them on the routed tops of
+# run r40 brought revision B's VDD drop from 1.23% to 0.86%, but its detailed route of their nets
+# left over 2,000 corner-spacing and min-area markers across the die, and it was taken out.
 
 # port skew by Vt
 # Sign-off holds the clock arrival at each register on a port path within 5% of the period of the
@@ -762,6 +616,13 @@ if {[info exists eco_port_skew_margin_ps]} {
     }
   }
   puts [format "port registers: %d; clock cells above a partition: %d" [llength $port_pins] [dict size $fixed]]
+  # A swap moves the clock of every register below it, and so the hold of the paths into and out of
+  # them: on revision B's routed top of run r40 the swaps took hold from -4.6 to -14.3 ps at a bare
+  # scan wire into a command-queue entry that a slower first-entry buffer had made later. A swap that
+  # takes the worst hold below where it stood before the step, or below zero, is taken back, and that
+  # buffer is not chosen again.
+  set skew_hold_floor [expr {min([worst_hold], 0.0)}]
+  set skew_swaps_undone 0
   for {set round 0} {$round < 12} {incr round} {
     set chosen {}
     set report {}
@@ -831,10 +692,18 @@ if {[info exists eco_port_skew_margin_ps]} {
     }
     dict for {cell_name change} $chosen {
       lassign $change cell twin
+      set master [get_name [$cell liberty_cell]]
       replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      if {[worst_hold] < $skew_hold_floor} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict set fixed $cell_name 1
+        incr skew_swaps_undone
+        continue
+      }
       incr port_skew_swaps
     }
   }
+  puts "port-skew swaps taken back for hold: $skew_swaps_undone"
   # the port budgets count from the register nearest the new mean
   read_sdc $::env(SDC_FILE)
   set_false_path -from [get_ports scan_en]
@@ -1162,9 +1031,6 @@ puts $channel "eco_clock_leaves_mended $clock_leaves_fixed"
 # which the top's stages read, stay as they were.
 if {[info exists eco_port_skew_margin_ps]} {
   puts $channel "eco_port_skew_swaps $port_skew_swaps"
-}
-if {[info exists eco_strap_reach_um]} {
-  puts $channel "eco_strap_moves $strap_moves"
 }
 puts $channel "eco_nets_rerouted $rerouted"
 close $channel

@@ -692,6 +692,35 @@ set_dont_use [get_lib_cells $hold_cells]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+
+# clock buffers beside the supply straps (flow/strap.tcl)
+# A level's settings give clock_strap_reach_um and clock_strap_layer to move each clock buffer or
+# inverter that stands further than that from a vertical strap of either supply to within half that
+# reach of one. The moved cells are fixed (FIRM), so that the route stage's legalisation of its repair and
+# hold buffers keeps them there. The step runs before routing, since the ECO round's detailed route,
+# which moved them on the routed tops, rewrote wiring that it had not been given (run r40).
+if {[info exists clock_strap_reach_um]} {
+  source $::env(FLOW_DIR)/strap.tcl
+  set straps [strap_lines $block $clock_strap_layer]
+  set strap_reach [expr {round($clock_strap_reach_um * $units)}]
+  set far [clock_cells_far_from_straps $block $straps $strap_reach]
+  puts [format "clock buffers more than %.1f um from a %s strap: %d" $clock_strap_reach_um $clock_strap_layer [llength $far]]
+  set strap_moves 0
+  foreach inst $far {
+    if {[move_beside_strap $block $straps $inst $strap_reach]} {
+      $inst setPlacementStatus FIRM
+      incr strap_moves
+      set box [$inst getBBox]
+      puts [format "clock buffer %s (%s) now at %.3f, %.3f um, %.2f um from a strap" [$inst getName] \
+        [[$inst getMaster] getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+        [expr {[lindex [strap_offset $straps $inst] 0] / double($units)}]]
+    } else {
+      puts "clock buffer [$inst getName]: no free sites within reach of a strap, so it stays"
+    }
+  }
+  puts "clock buffers moved beside a strap: $strap_moves"
+  check_placement -verbose
+}
 global_connect
 
 # reports

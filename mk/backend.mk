@@ -160,7 +160,7 @@ top_partition_gds = $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(pa
 define top_level_rules
 .PHONY: $(addprefix $(1)-,cts route finish final gds partition-views)
 
-$(FLOW_BUILD)/$(1)/6_cts.hash: $(FLOW_BUILD)/$(1)/5_grt.odb flow/top_cts.tcl flow/clock_leaves.tcl $(call top_session,$(1)) flow-force
+$(FLOW_BUILD)/$(1)/6_cts.hash: $(FLOW_BUILD)/$(1)/5_grt.odb flow/top_cts.tcl flow/clock_leaves.tcl flow/strap.tcl $(call top_session,$(1)) flow-force
 	$$(call top_routed,$(1))
 	$$(flow_hash)
 

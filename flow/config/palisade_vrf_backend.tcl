@@ -23,6 +23,16 @@ set clock_leaf_max_span_um 30.0
 # A leaf reached more than this before its clock's mean gets delay buffers (flow/top_cts.tcl).
 set clock_leaf_early_ps 30.0
 
+# clock buffers beside the supply straps
+# Revision B's static drop on VDD (1.23% against 1%, runs r39 and r40) stood at a register-tree
+# buffer 3.5 um along the rails from the only M5 strap of the short rows in a channel between bank
+# groups, where elsewhere no cell stands more than half the strap pitch of 5.4 um from one. On the
+# routed tops of run r39, four clock buffers of revision B and three of revision A stood further. The
+# ECO round's trial of moving them (run r40) took that drop to 0.86%, but its detailed route broke
+# the routing check, so the tree stage moves them before routing (flow/top_cts.tcl, flow/strap.tcl).
+set clock_strap_reach_um 2.7
+set clock_strap_layer M5
+
 # partition feed
 # The spine's stages set the earliest arrival at the partitions, and through them the whole tree's
 # insertion delay. With a BUFx8 every 60 um the clk pin of the easternmost bank group, 305 um from
@@ -88,3 +98,13 @@ set port_budgets_after_parasitics 1
 # further 8.7 ps worse than through the partition's timing view. The partitions' inputs therefore
 # get 12 ps more hold margin in the top's back end, through the SDC's flow-only switch.
 set ::partition_input_hold_margin_ps 12.0
+
+# hold at late registers
+# Revision A's hold misses in sign-off of run r40 (-4.7 ps at FF, 28 endpoints) are input paths into
+# the read port's request registers, clocked 54 ps after the mean at FF, and revision B's (-4.6 ps,
+# run r39 and again in r40) a bare scan wire into a command-queue entry clocked 50 ps after it: the
+# route stage had repaired both to its 5 ps with global-route parasitics. Registers clocked more
+# than 25 ps after the mean at either corner get 10 ps more hold margin in the route stage and the
+# ECO round, through the SDC's flow-only switch.
+set ::late_register_after_ps 25.0
+set ::late_register_hold_margin_ps 10.0

@@ -48,12 +48,6 @@ set eco_port_skew_skip_ports {rst_n aresetn scan_en}
 set eco_marker_round 1
 
 # clock buffers beside the supply straps
-# Revision B's static drop on VDD (1.23% against 1%, run r39) stood at a register-tree buffer 3.5 um
-# along the rails from the only M5 strap of the short rows in a channel between bank groups, where
-# elsewhere no cell stands more than half the strap pitch of 5.4 um from one (flow/eco.tcl). On the
-# routed tops of run r39, four clock buffers of revision B and three of revision A stood further.
-# With the step on (reach 2.7 um on M5), both tops' rounds of run r40 moved their buffers (four on
-# revision B, three on A) and routed them with no router marker, but sign-off's routing check then
-# failed on both tops with over 2,000 corner-spacing markers on M2 to M6 across the die, where the
-# same databases without a round's detailed route had passed it (r39). The step stays off until
-# the round's detailed route is read; with it off the round routes nothing again.
+# The round's step that moved clock buffers beside the M5 straps on the routed tops (run r40) is
+# gone: its detailed route broke sign-off's routing check on both tops, and the tree stage now moves
+# those buffers before routing (flow/config/palisade_vrf_backend.tcl).

@@ -29,6 +29,30 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Flow only: registers clocked more than ::late_register_after_ps after their clock's mean arrival at any corner get
+# ::late_register_hold_margin_ps more hold margin, as an uncertainty on their clock pins. Hold into such a register
+# loses most between global route and sign-off: the input paths into the read port's late request registers and a
+# bare scan wire into a late command-queue entry kept the route stage's 5 ps there and read -4.7 and -4.6 ps in
+# sign-off (runs r39 and r40). Sign-off leaves both unset.
+if {[info exists ::late_register_hold_margin_ps] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set late_registers {}
+  foreach clock {clk aclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        if {$time - [dict get $means $corner] > $::late_register_after_ps * 1e-12} {
+          lappend late_registers $pin
+          break
+        }
+      }
+    }
+  }
+  if {[llength $late_registers]} {
+    set_clock_uncertainty -hold [expr {10 + $::late_register_hold_margin_ps}] $late_registers
+  }
+  puts "registers given more hold margin, clocked over $::late_register_after_ps ps after the mean: [llength $late_registers]"
+}
+
 # functional mode
 set scan_enable_free [expr {[info exists ::scan_enable_free] && $::scan_enable_free}]
 if {!$scan_enable_free} {
