@@ -909,6 +909,138 @@ if {$resize_cells} {
 set_max_transition $max_slew_ps [current_design]
 puts "cells resized for slew: $resized"
 
+# hold by clock Vt
+# Where the data path's cells are already at the slowest Vt, a hold miss can still be mended on the
+# clock side: the capture register's clock comes earlier when the buffer that drives its clock pin
+# takes its faster twin, and the launch register's later when its buffer takes the slower one. On
+# revision A's final database of run r41 the last miss (-3.4 ps at FF) was a scan shift from the
+# command queue's first entry, clocked at 216 ps through its clock gate, into a register of the
+# register tree clocked at 303 ps, over three hold buffers already at RVT; on revision B (-0.8 ps)
+# an input path into an ingress lane clocked 30 ps after the port budgets' reference register, whose
+# cells were all RVT. A level's ECO settings turn the step on with eco_hold_clock_swaps. For each
+# endpoint that misses hold at either corner, the leaf buffer of the capture register, and then that
+# of the launch register, is swapped; a swap stays only if the endpoint's own hold improves, the
+# worst hold does not fall, setup keeps its floor, and no port register ends further from the mean
+# than the limit less eco_port_skew_margin_ps or, where one already stood further, than 0.5 ps beyond
+# where it stood.
+# Buffers above a partition's clk pin and the clock gates are left alone, as in the port-skew step.
+proc endpoint_hold {pin} {
+  set worst 1e30
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scene $scene -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+  }
+  return $worst
+}
+# the furthest offset of a port register from its clock's mean arrival, in ps
+proc port_skew_reach {port_pins} {
+  set reach 0.0
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach pin $port_pins {
+      if {[dict exists $pins $pin]} {
+        dict for {corner time} [dict get $pins $pin] {
+          set reach [expr {max($reach, abs($time - [dict get $means $corner]) * 1e12)}]
+        }
+      }
+    }
+  }
+  return $reach
+}
+set hold_clock_swaps 0
+if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
+  set skip_ports [expr {[info exists eco_port_skew_skip_ports] ? $eco_port_skew_skip_ports : {}}]
+  set hold_port_pins [port_register_clock_pins $skip_ports]
+  set skew_margin [expr {[info exists eco_port_skew_margin_ps] ? $eco_port_skew_margin_ps : 0.0}]
+  set clk_period [[lindex [get_clocks clk] 0] period]
+  # The furthest port register may move by 0.5 ps in all, since every swap shifts the mean a little.
+  set skew_bound [expr {max(0.05 * $clk_period * 1e12 - $skew_margin, [port_skew_reach $hold_port_pins] + 0.5)}]
+  set kept_cells {}
+  foreach partition $partition_blackboxes {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition" *] -filter "name == clk"] {
+      foreach cell [clock_path_cells $pin] {
+        dict set kept_cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set clock_setup_floor [expr {min([sta::worst_slack -max -scene slow], $route_setup_margin_ps)}]
+  set tried {}
+  for {set round 0} {$round < 6} {incr round} {
+    set ends {}
+    foreach scene {fast slow} {
+      foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set end_pin [$path_end pin]
+        set capture [[$end_pin instance] find_pin CLK]
+        set start_pin [[[$path_end path] start_path] pin]
+        set launch NULL
+        if {![$start_pin is_top_level_port]} {
+          set launch [[$start_pin instance] find_pin CLK]
+        }
+        dict set ends [get_full_name $end_pin] [list $end_pin $capture $launch]
+      }
+    }
+    puts "hold by clock Vt, round $round: [dict size $ends] endpoints miss"
+    set changed 0
+    dict for {end_name end} $ends {
+      lassign $end end_pin capture launch
+      set candidates {}
+      foreach {clock_pin side} [list $capture faster $launch slower] {
+        if {$clock_pin eq "NULL"} {
+          continue
+        }
+        set leaf [lindex [clock_path_cells $clock_pin] 0]
+        if {$leaf eq ""} {
+          continue
+        }
+        set cell_name [get_full_name $leaf]
+        set master [get_name [$leaf liberty_cell]]
+        if {[dict exists $kept_cells $cell_name] || [dict exists $tried $cell_name,$side]
+              || ![regexp {^(BUF|INV|CKINV)} $master]} {
+          continue
+        }
+        set twin [expr {$side eq "faster" ? [faster_twin $master] : [slower_twin $master]}]
+        if {$twin ne "" && [get_lib_cells -quiet */$twin] ne ""} {
+          lappend candidates [list $leaf $cell_name $master $twin $side]
+        }
+      }
+      foreach candidate $candidates {
+        lassign $candidate leaf cell_name master twin side
+        dict set tried $cell_name,$side 1
+        set end_before [endpoint_hold $end_pin]
+        set worst_before [worst_hold]
+        replace_cell $leaf [lindex [get_lib_cells */$twin] 0]
+        set end_after [endpoint_hold $end_pin]
+        set worst_after [worst_hold]
+        set setup_after [sta::worst_slack -max -scene slow]
+        set reach_after [port_skew_reach $hold_port_pins]
+        if {$end_after > $end_before && $worst_after >= $worst_before && $setup_after >= $clock_setup_floor
+              && $reach_after <= $skew_bound} {
+          puts [format "hold by clock Vt: %s to %s for %s (%s), worst hold %.1f to %.1f ps" \
+            $cell_name $twin $end_name $side $worst_before $worst_after]
+          incr hold_clock_swaps
+          set changed 1
+          break
+        }
+        puts [format "hold by clock Vt: %s to %s for %s (%s) taken back: endpoint %.2f to %.2f ps, worst hold %.2f to %.2f ps, setup %.1f ps, port registers within %.1f ps of the mean against %.1f ps" \
+          $cell_name $twin $end_name $side [expr {$end_before * 1e12}] [expr {$end_after * 1e12}] $worst_before $worst_after $setup_after \
+          $reach_after $skew_bound]
+        replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+      }
+      if {![llength $candidates]} {
+        puts "hold by clock Vt: no leaf buffer left to try for $end_name"
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+}
+puts "clock buffers swapped for hold: $hold_clock_swaps"
+
 # timing
 # New cells are placed and routed only while setup or hold still fails, or a pin's slew or load is
 # over its limit.
@@ -1031,6 +1163,9 @@ puts $channel "eco_clock_leaves_mended $clock_leaves_fixed"
 # which the top's stages read, stay as they were.
 if {[info exists eco_port_skew_margin_ps]} {
   puts $channel "eco_port_skew_swaps $port_skew_swaps"
+}
+if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
+  puts $channel "eco_hold_clock_swaps $hold_clock_swaps"
 }
 puts $channel "eco_nets_rerouted $rerouted"
 close $channel

@@ -51,3 +51,9 @@ set eco_marker_round 1
 # The round's step that moved clock buffers beside the M5 straps on the routed tops (run r40) is
 # gone: its detailed route broke sign-off's routing check on both tops, and the tree stage now moves
 # those buffers before routing (flow/config/palisade_vrf_backend.tcl).
+
+# hold by clock Vt
+# The last hold misses of run r41's final databases (-3.4 ps on revision A, -0.8 ps on revision B)
+# had every data cell at RVT already, so the round swaps the capture or launch register's leaf
+# clock buffer instead (flow/eco.tcl).
+set eco_hold_clock_swaps 1
