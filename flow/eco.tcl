@@ -1037,6 +1037,12 @@ if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
     if {!$changed} {
       break
     }
+    # The swaps move the mean clock arrival, and with it the register from which the port budgets
+    # count, so the SDC is read again before the misses are found anew: on revision A's round of
+    # run r41, read only before the step, an input path that the round left at +0.1 ps read -0.2 ps
+    # in sign-off.
+    read_sdc $::env(SDC_FILE)
+    set_false_path -from [get_ports scan_en]
   }
 }
 puts "clock buffers swapped for hold: $hold_clock_swaps"
