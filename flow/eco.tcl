@@ -918,7 +918,7 @@ puts "cells resized for slew: $resized"
 # register tree clocked at 303 ps, over three hold buffers already at RVT; on revision B (-0.8 ps)
 # an input path into an ingress lane clocked 30 ps after the port budgets' reference register, whose
 # cells were all RVT. A level's ECO settings turn the step on with eco_hold_clock_swaps. For each
-# endpoint that misses hold at either corner, the leaf buffer of the capture register, and then that
+# endpoint that misses hold at either corner, or comes within eco_hold_clock_margin_ps of missing it, the leaf buffer of the capture register, and then that
 # of the launch register, is swapped; a swap stays only if the endpoint's own hold improves, the
 # worst hold does not fall, setup keeps its floor, and no port register ends further from the mean
 # than the limit less eco_port_skew_margin_ps or, where one already stood further, than 0.5 ps beyond
@@ -968,11 +968,17 @@ if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
     }
   }
   set clock_setup_floor [expr {min([sta::worst_slack -max -scene slow], $route_setup_margin_ps)}]
+  # Sign-off picks the port budgets' reference register over three corners and the round over two,
+  # so an input path that the round leaves just above zero may read just below it in sign-off
+  # (-0.18 ps on revision A in run r41, where the round read it above zero); a level's settings may
+  # therefore give the step a margin (eco_hold_clock_margin_ps).
+  set hold_clock_margin [expr {[info exists eco_hold_clock_margin_ps] ? $eco_hold_clock_margin_ps : 0.0}]
   set tried {}
   for {set round 0} {$round < 6} {incr round} {
     set ends {}
     foreach scene {fast slow} {
-      foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 200 -endpoint_path_count 1 \
+          -slack_max $hold_clock_margin] {
         set end_pin [$path_end pin]
         set capture [[$end_pin instance] find_pin CLK]
         set start_pin [[[$path_end path] start_path] pin]

@@ -57,3 +57,6 @@ set eco_marker_round 1
 # had every data cell at RVT already, so the round swaps the capture or launch register's leaf
 # clock buffer instead (flow/eco.tcl).
 set eco_hold_clock_swaps 1
+# Sign-off read one input path at -0.18 ps that the round had left just above zero (run r41), since
+# it picks the port budgets' reference register over three corners; the step works to 2 ps.
+set eco_hold_clock_margin_ps 2.0
