@@ -910,10 +910,15 @@ Sign-off holds each register on a port path within 5% of the period (62.5 ps) of
 The round finds the port registers as the ends of the paths from the inputs and the starts of the paths to the outputs (on r39's routed tops this found sign-off's own worst register, figure and count), and while one stands beyond the limit less 20 ps at the slow or the fast corner it swaps one buffer of its clock path, the deepest whose registers below all stand on the same side of the mean, to its faster Vt twin for a late register and its slower one for an early register; buffers above a partition's clk pin and the clock gates stay.
 Its swaps keep the routing, as the other swaps do.
 Revision B's static drop on VDD (1.23%, r39) stood at a register-tree buffer at the east end of the 5.7 um rail rows in the channel between the second and third bank groups, 3.5 um along the M1 and M2 rails (about 28 ohm/um together) from the only M5 strap of those rows, where a channel wider than the strap pitch keeps every cell within 2.7 um of a strap.
-The round moves each clock buffer that stands further than 2.7 um from the nearest M5 strap of either supply to the nearest free run of sites within 1.35 um of that strap, in its own row or a near row of the same channel, and routes its nets again; the legaliser is not run on those spots, since it moved such a buffer back down into the full row at the channel's foot although the spot passed the placement check.
-On revision B the step moved that buffer and three more, and sign-off read the drop on VDD at 0.86%, but the round's detailed route of their 34 nets left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check (revision A alike, with 10 nets), where databases whose round routed nothing pass it (r39, r40), so the step is off at the tops (``eco_strap_reach_um`` unset) until the round's detailed route is mended.
+A step of the ECO round that moved each clock buffer further than 2.7 um from the nearest M5 strap of either supply to the nearest free run of sites within 1.35 um of that strap brought the drop to 0.86% on revision B, but the round's detailed route of the moved buffers' 34 nets left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check (revision A alike, with 10 nets), where databases whose round routed nothing pass it (r39, r40).
+That step is gone from the round, and the tops' tree stage makes the same moves on its legal placement, before any routing (``flow/strap.tcl``, ``clock_strap_reach_um`` in ``flow/config/palisade_vrf_backend.tcl``); the moved cells are fixed, so that the route stage's legalisation keeps them there, and the round's clock-leaf step frees a buffer before moving it.
+The legaliser is not run on those spots, since it moved such a buffer back down into the full row at the channel's foot although the spot passed the placement check.
+In r41 the tree stage moved revision B's buffer to the same spot as the round's step had (1.54 um from the strap) and three more, and three aclk buffers of revision A.
 With the port-skew swaps alone, both tops pass port skew in sign-off (40.2 and 46.7 ps, r40).
 A round that placed hold buffers alone after these swaps, with the clock nets' rule off, was tried on both tops in r40 and left hold far worse after its extraction (-40.1 ps on revision A, with 55 router markers left, and -49.7 ps on revision B), so the tops' rounds place no new cells.
+A port-skew swap that takes the worst hold below where it stood before the step is taken back, since a slower first-entry buffer of the command queue had taken revision B's hold from -4.6 to -14.3 ps at a bare scan wire (r40).
+The hold that the tops lost between the route stage's repair and sign-off (about 10 ps, on input paths and scan shifts into registers clocked 50 to 54 ps after the mean, r39 and r40) is given back where it is lost: registers clocked more than 25 ps after their clock's mean arrival get 10 ps more hold uncertainty through a flow-only switch of the SDC (``late_register_hold_margin_ps``), which the tree stage, the route stage and the ECO round read; sign-off leaves it unset.
+The last few picoseconds, on paths whose data cells are already at RVT, are mended on the clock side: the round's hold step by clock Vt (``eco_hold_clock_swaps``) swaps the leaf buffer of a miss's capture register to its faster twin, or that of its launch register to its slower twin, and keeps a swap only where the endpoint gains, the worst hold does not fall, setup keeps its floor and port skew stays within its bound; it works to 2 ps, since sign-off picks the port budgets' reference register over three corners and the round over two, and it reads the SDC again after each round of swaps, which move that register (r41).
 Revision B's slew misses are met in the route stage.
 The partitions' timing views give their input pins no slew limit, so design repair at the top judged the nets into them at their drivers only, while sign-off holds every pin to the libraries' 320 ps: revision B's global-route database read 97 pins over 320 ps with the limit set on the whole design, where design repair had ended with none left, among them ``rd_row[5]`` at 499 ps at the end of a 265 um net from one driver to the four bank groups, and the ``beat_data`` nets, each of which runs 170 um along the compress partition's south edge from its west pin to its east pin (run r39). The route stage therefore sets that limit on the whole design at a level with partitions; on revision B design repair then inserted 588 buffers in 302 nets in place of 57, and sign-off passed every electrical item (run r39).
 The tops also repair slew at a margin of 30% (``route_slew_margin_pct``), which on revision B's global-route database resized 270 drivers and added 40 buffers and took those drivers to 190 ps or less, and repair it again after setup repair (``route_repair_design_after_setup``), whose buffer removal had left the net of r36's two enable misses at 455 ps at global route.

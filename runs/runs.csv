@@ -130,3 +130,11 @@ r40,palisade_vrf,final with the strap step (flow of 4d917b9),13.1,0.0,-4.6,,0,,2
 r40,palisade_vrf_b,final with the strap step (flow of 4d917b9),14.3,0.0,-14.3,,0,,21562,,0.4
 r40,palisade_vrf,final (flow of 021564f),12.9,0.0,-4.6,,0,,20888,,0.4
 r40,palisade_vrf_b,final (flow of 021564f),20.2,0.0,-4.6,,0,,21562,,0.5
+r41,palisade_vrf,7_grt (flow of d75cf25; hold with the flow-only margins),-1.4,-1.4,-20.3,0,,3210.2,21822,88.1,0.0
+r41,palisade_vrf_b,7_grt (flow of d75cf25; hold with the flow-only margins),8.8,0.0,-5.3,0,,3218.4,21877,88.1,0.0
+r41,palisade_vrf,8_finish (flow of d75cf25),-21.9,-37.5,-12.0,,0,,21822,,0.0
+r41,palisade_vrf_b,8_finish (flow of d75cf25),-35.5,-63.6,-15.0,,0,,21877,,0.0
+r41,palisade_vrf,final (flow of d75cf25),12.3,0.0,-3.4,,0,,21822,,0.5
+r41,palisade_vrf_b,final (flow of d75cf25),16.8,0.0,-4.1,,0,,21877,,0.5
+r41,palisade_vrf,final (flow of 490e4c5),12.3,0.0,0.1,,0,,21822,,0.5
+r41,palisade_vrf_b,final (flow of 490e4c5),16.8,0.0,-4.1,,0,,21877,,0.5
