@@ -132,3 +132,24 @@ into ``u_ingress.g_slot[1].g_lane[8].data_q[9]_reg/D``), and +12.8 and +11.8 ps 
 0.86% on VDD and 0.95% on VSS on both (estimates, with the SRAMs' typical-only model); cell area
 3,099.4 and 3,107.6 um2, 21,822 and 21,877 placed cells; power 139.6 and 139.75 mW. The hold margin
 left at FF is under half a picosecond on both tops.
+
+The project's checks on the signed-off databases
+------------------------------------------------
+
+Run one after another after the last sign-off runs: ``make sim-x``, ``make scan-sim`` (16 chains of
+both tops and the partitions' chains), ``make check-vt``, ``make check-ir``, ``make
+check-floorplan-levels``, ``make check-connections`` and ``make compare-revisions`` pass. ``make
+flat-timing`` fails:
+
+.. code-block:: text
+
+   revision A  PASS func slow setup: WNS 12.3 ps     PASS func slow hold: WNS 12.5 ps
+               FAIL func fast hold: WNS -1.7 ps, TNS -1.7 ps
+               (shift mode and func fast setup pass)
+   revision B  FAIL func slow setup: WNS -1.4 ps, TNS -1.4 ps
+               FAIL func fast hold: WNS -0.6 ps, TNS -1.0 ps
+               (shift mode, func slow hold and func fast setup pass)
+
+Revision A's hold miss runs from ``u_ingress.g_out_lane[13].data_q[28]_reg`` into the compress
+partition's ``u_upper_lanes.entry_data_0[188]_reg``; revision B's setup miss is the ``in_valid``
+path above, whose input budget counts, linked flat, from the mean over every level's flops.
