@@ -152,4 +152,6 @@ flat-timing`` fails:
 
 Revision A's hold miss runs from ``u_ingress.g_out_lane[13].data_q[28]_reg`` into the compress
 partition's ``u_upper_lanes.entry_data_0[188]_reg``; revision B's setup miss is the ``in_valid``
-path above, whose input budget counts, linked flat, from the mean over every level's flops.
+path above, whose input budget counts, linked flat, from the mean over every level's flops, and
+its hold miss is a scan path from ``scan_in[13]`` into the compress partition's
+``u_west_lanes.entry_data_0[3]_reg``.
