@@ -165,13 +165,13 @@ proc route_round {before extra_nets name} {
   # default of 50, each a maze route of the whole design while overflow stays.
   global_route -end_incremental {*}$route_congestion_flags -congestion_report_file $eco_dir/${name}_grt_congestion.rpt
 
-  # The detailed router routes every net that carries a route guide, and the database keeps the
-  # guides of the first global route. Only the nets of the round keep theirs.
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
-    }
-  }
+  # Every net keeps its route guide. The detailed router reads the wires of the database and writes
+  # every net back: a net without a guide came back without its wires (run r42, below), so the
+  # guides of the untouched nets are no longer cleared. The router then routes the die again where
+  # it finds violations: on run r42's revision A, a round for one marker ended its first pass with
+  # 6,407 violations and its 64th with 3, kept 98.7% of the untouched nets' wire data, and left the
+  # round's hold at -22.3 ps where the swaps had left it at -0.9 ps. A marker round at a top
+  # therefore costs hold that the round does not give back.
   # The tree stage's non-default rule (double spacing) on the clock nets stalls the round's detailed
   # route at the tops: on revision B's routed database of run r38, all but one of the violations
   # that stayed were M1 and M2 spacing at the pins of the 200 nets that carry it, with the guides of
@@ -189,6 +189,22 @@ proc route_round {before extra_nets name} {
       }
     }
     puts "$name round: non-default rule taken off [expr {[llength $ndr_nets] / 2}] nets for the detailed route"
+  }
+  # wiring kept by the round
+  # The detailed router writes back every net of the database. Run r42's revision A, with a
+  # partition input hold margin of 16 ps, left one route marker, and its markers round, routed with only the
+  # round's nets carrying guides, came back with 90 um of wire on the whole die and extracted 11
+  # resistor segments, and the round went on to write that database as the level's final one. The
+  # wire data of every net that the round does not route again is counted before and after the
+  # route, and the round stops if such a net has lost its wires or they keep under 95% of their data.
+  set wires_before {}
+  set data_before 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![dict exists $touched [$net getName]]} {
+      dict set wires_before [$net getName] 1
+      incr data_before [$wire length]
+    }
   }
   # The detailed router can stop with DRT-1231, a pin without an access point, on a pin that the
   # round did not move: revision B's slew round of run r38's build stopped so in its third pass, on
@@ -225,14 +241,26 @@ proc route_round {before extra_nets name} {
     }
     puts "$name round: DRT-1231 on $inst_name/$pin_name; [llength $freed] nets at that cell routed again, restart [expr {$attempt + 1}] of $retries"
     global_route -end_incremental {*}$route_congestion_flags -congestion_report_file $eco_dir/${name}_grt_congestion.rpt
-    foreach net [$block getNets] {
-      if {![dict exists $touched [$net getName]]} {
-        $net clearGuides
-      }
-    }
   }
   foreach {net rule} $ndr_nets {
     $net setNonDefaultRule $rule
+  }
+  set unwired 0
+  set data_after 0
+  foreach net [$block getNets] {
+    if {![dict exists $wires_before [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unwired
+    } else {
+      incr data_after [$wire length]
+    }
+  }
+  puts "$name round: wire data of the nets that the round did not route again, [dict size $wires_before] nets: $data_before before, $data_after after the detailed route"
+  if {$unwired > 0 || $data_after < 0.95 * $data_before} {
+    error "$name round: the detailed route took the wires off $unwired nets that it was not to route again and left $data_after of their $data_before wire data"
   }
   set markers 0
   if {[file exists $eco_dir/${name}_route_drc.rpt]} {

@@ -97,14 +97,32 @@ set port_budgets_after_parasitics 1
 # could not mend them; linked flat, the same kind of path into the partition's first flop read a
 # further 8.7 ps worse than through the partition's timing view. The partitions' inputs therefore
 # get 12 ps more hold margin in the top's back end, through the SDC's flow-only switch.
-set ::partition_input_hold_margin_ps 12.0
+# Linked flat, r41's signed-off revision A still read hold -1.7 ps at the fast corner on a path from
+# an ingress output lane into a compress-partition register. Run r42's revision B, built with 16 ps,
+# read -0.2 ps flat on such a path (u_ingress.g_out_lane[11].data_q[29] into
+# u_compress/u_upper_lanes.entry_data_0[125]), which the top's sign-off passed at +15.5 ps through
+# the compress partition's view. Linked flat, the partition's clock path to that register took
+# 217.8 ps at FF under the late derate and its input buffers 40.0 ps under the early one, so the
+# check at the pin stands at 217.8 + 7.3 - 40.0 = 185.1 ps, against the view's 168.6 ps; without the
+# 5% derates it would be 172.6 ps, so most of the 16.5 ps is the derates, which the view's arcs
+# appear to leave out. The margin is therefore 24 ps.
+set ::partition_input_hold_margin_ps 24.0
+
+# setup at the inputs
+# Linked flat, the port budgets count from the mean arrival over every level's registers, which on
+# revision B of run r41 came 17.8 ps after the top's own reference at the slow corner (516.3 against
+# 498.5 ps), and in_valid into the ingress ready register, the top's worst setup path in sign-off at
+# +16.4 ps, read -1.4 ps there. The inputs of clk get 25 ps more setup margin in the top's back end,
+# through the SDC's flow-only switch.
+set ::port_input_setup_margin_ps 25.0
 
 # hold at late registers
 # Revision A's hold misses in sign-off of run r40 (-4.7 ps at FF, 28 endpoints) are input paths into
 # the read port's request registers, clocked 54 ps after the mean at FF, and revision B's (-4.6 ps,
 # run r39 and again in r40) a bare scan wire into a command-queue entry clocked 50 ps after it: the
 # route stage had repaired both to its 5 ps with global-route parasitics. Registers clocked more
-# than 25 ps after the mean at either corner get 10 ps more hold margin in the route stage and the
-# ECO round, through the SDC's flow-only switch.
+# than 25 ps after the mean at either corner get 10 ps more hold margin wherever the flow reads the
+# SDC with the tree built (the tree stage's timing repair, the route stage and the ECO round),
+# through the SDC's flow-only switch.
 set ::late_register_after_ps 25.0
 set ::late_register_hold_margin_ps 10.0

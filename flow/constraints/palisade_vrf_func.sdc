@@ -33,7 +33,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ::late_register_hold_margin_ps more hold margin, as an uncertainty on their clock pins. Hold into such a register
 # loses most between global route and sign-off: the input paths into the read port's late request registers and a
 # bare scan wire into a late command-queue entry kept the route stage's 5 ps there and read -4.7 and -4.6 ps in
-# sign-off (runs r39 and r40). Sign-off leaves both unset.
+# sign-off (runs r39 and r40). The flow reads this wherever the tree is built; sign-off leaves both unset.
 if {[info exists ::late_register_hold_margin_ps] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   set late_registers {}
   foreach clock {clk aclk} {
@@ -80,11 +80,19 @@ if {[llength $sram_cells]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 4 [all_outputs]
 
+# Flow only: the top's back end gives the inputs of clk ::port_input_setup_margin_ps more setup margin, as a later
+# input delay. Sign-off counts the port budgets from the register nearest the mean arrival at the top's own registers,
+# whereas the design linked flat counts them from the mean over every level's registers, which came later: revision B
+# of run r41 counted its inputs from 516.3 ps at the slow corner flat against 498.5 ps in the top's sign-off, so that
+# in_valid into the ingress ready register, the top's worst setup path at +16.4 ps, read -1.4 ps flat
+# (make flat-timing). Sign-off leaves the switch unset.
+set input_setup_margin [expr {[info exists ::port_input_setup_margin_ps] ? $::port_input_setup_margin_ps : 0.0}]
+
 # ingress and read port (south)
 set core [at_mean_arrival clk]
 set south_inputs [get_ports -filter "direction == input" {in_* rd_*}]
 set south_outputs [get_ports -filter "direction == output" {in_* rd_*}]
-set_input_delay {*}$core -max 440 $south_inputs
+set_input_delay {*}$core -max [expr {440 + $input_setup_margin}] $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 440 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
@@ -92,18 +100,18 @@ set_output_delay {*}$core -min 0 $south_outputs
 # command and done (east)
 set east_inputs [get_ports -filter "direction == input" {cmd_* done_*}]
 set east_outputs [get_ports -filter "direction == output" {cmd_* done_*}]
-set_input_delay {*}$core -max 625 $east_inputs
+set_input_delay {*}$core -max [expr {625 + $input_setup_margin}] $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
 set_output_delay {*}$core -max 625 $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
 # scan (west)
-set_input_delay {*}$core -max 625 [get_ports scan_in*]
+set_input_delay {*}$core -max [expr {625 + $input_setup_margin}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 625 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$scan_enable_free} {
-  set_input_delay {*}$core -max 625 [get_ports scan_en]
+  set_input_delay {*}$core -max [expr {625 + $input_setup_margin}] [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
 
