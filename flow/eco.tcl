@@ -198,12 +198,10 @@ proc route_round {before extra_nets name} {
   # wire data of every net that the round does not route again is counted before and after the
   # route, and the round stops if such a net has lost its wires or they keep under 95% of their data.
   set wires_before {}
-  set data_before 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && ![dict exists $touched [$net getName]]} {
-      dict set wires_before [$net getName] 1
-      incr data_before [$wire length]
+      dict set wires_before [$net getName] [$wire length]
     }
   }
   # The detailed router can stop with DRT-1231, a pin without an access point, on a pin that the
@@ -248,7 +246,7 @@ proc route_round {before extra_nets name} {
   set unwired 0
   set data_after 0
   foreach net [$block getNets] {
-    if {![dict exists $wires_before [$net getName]]} {
+    if {![dict exists $wires_before [$net getName]] || [dict exists $touched [$net getName]]} {
       continue
     }
     set wire [$net getWire]
@@ -258,7 +256,15 @@ proc route_round {before extra_nets name} {
       incr data_after [$wire length]
     }
   }
-  puts "$name round: wire data of the nets that the round did not route again, [dict size $wires_before] nets: $data_before before, $data_after after the detailed route"
+  set data_before 0
+  set kept 0
+  dict for {net_name data} $wires_before {
+    if {![dict exists $touched $net_name]} {
+      incr data_before $data
+      incr kept
+    }
+  }
+  puts "$name round: wire data of the nets that the round did not route again, $kept nets: $data_before before, $data_after after the detailed route"
   if {$unwired > 0 || $data_after < 0.95 * $data_before} {
     error "$name round: the detailed route took the wires off $unwired nets that it was not to route again and left $data_after of their $data_before wire data"
   }

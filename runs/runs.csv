@@ -138,3 +138,8 @@ r41,palisade_vrf,final (flow of d75cf25),12.3,0.0,-3.4,,0,,21822,,0.5
 r41,palisade_vrf_b,final (flow of d75cf25),16.8,0.0,-4.1,,0,,21877,,0.5
 r41,palisade_vrf,final (flow of 490e4c5),12.3,0.0,0.1,,0,,21822,,0.5
 r41,palisade_vrf_b,final (flow of 490e4c5),16.8,0.0,-4.1,,0,,21877,,0.5
+r42,palisade_vrf,8_finish (flow of f6a5947 with 16 ps partition input margin),0.8,0.0,-7.0,,1,,21505,,0.0
+r42,palisade_vrf,final (ECO marker round with the untouched nets' guides cleared),124.6,0.0,-57.4,,18,,21505,,0.5
+r42,palisade_vrf,final (ECO marker round with every guide kept),3.7,0.0,-22.3,,3,,21505,,0.5
+r42,palisade_vrf_b,8_finish (flow of f6a5947 with 16 ps partition input margin),-13.0,-19.0,-13.7,,0,,21907,,0.0
+r42,palisade_vrf_b,final (flow of f6a5947 with 16 ps partition input margin),30.7,0.0,-7.7,,0,,21907,,0.5
