@@ -26,11 +26,16 @@ set eco_clock_leaves 1
 # new cells
 # The backend settings place no new cells in the top's round (flow/config/palisade_vrf_backend.tcl,
 # from run r27's stalled route of 96 new cells, with the clock nets' rule on). A round that placed
-# hold buffers alone (eco_new_cells hold, up to 1% of the cells) after the port-skew swaps below was
-# tried on both tops in run r40: on revision A it placed 103 buffers, its detailed route ended with
-# 55 markers and its marker round stopped on DRT-0626, and on revision B it placed 56, routed clean,
-# and the extraction after it read hold at -49.7 ps, against -14.3 ps before it. New cells stay off.
-set eco_new_cells 0
+# hold buffers alone after the port-skew swaps was tried on both tops in run r40 and read hold far
+# worse after its extraction (-49.7 ps on revision B, against -14.3 ps before it); its detailed
+# route had been run with the untouched nets' guides cleared, which took their wires off (run r42,
+# flow/eco.tcl), so that extraction read a die without wires. With every guide kept, the same kind
+# of round on revision A of run r43, whose sign-off missed hold by 7.2 ps on input paths into the
+# ingress slot registers after the swaps (flow: -17.3 ps with the flow-only margins), placed 137
+# hold buffers, routed 680 nets again with no marker left, kept 99.9% of the other nets' wire data,
+# and ended at +3.4 ps in the flow with setup unchanged at +15.4 ps. The tops' rounds therefore place
+# hold buffers alone while hold fails after the swaps.
+set eco_new_cells hold
 
 # port skew
 # Port registers beyond 42.5 ps of the mean clock arrival (the limit of 62.5 ps less 20) get Vt swaps
