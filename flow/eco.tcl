@@ -531,6 +531,9 @@ if {[dict size $slow_leaves]} {
     lassign [route_round $clock_before {} clock] markers antenna_nets clock_added clock_rerouted
     set marker_report $eco_dir/clock_route_drc.rpt
     incr rerouted $clock_rerouted
+    # This extraction takes the router's patch wires off the database (see the hold buffers below),
+    # so a level whose round moves clock leaves ends with none; no level's round has moved one since
+    # run r37.
     extract_to $eco_dir/clock.spef
     puts [format "clock leaves with a pin over %.1f ps at TT by the estimate after the round: %d" $clock_slew_limit \
       [dict size [slow_clock_leaves]]]
@@ -934,6 +937,7 @@ if {$resize_cells} {
     lassign [route_round $resize_before {} slew] markers antenna_nets resize_added resize_rerouted
     set marker_report $eco_dir/slew_route_drc.rpt
     incr rerouted $resize_rerouted
+    # As after the clock leaves, this extraction takes the router's patch wires off the database.
     extract_to $eco_dir/slew.spef
   } elseif {$near > 0} {
     # nothing was resized: the incremental route opened above is closed again with nothing to do
@@ -1126,10 +1130,12 @@ if {$hold_only} {
     set marker_report $eco_dir/hold_route_drc.rpt
     incr added $hold_added
     incr rerouted $hold_rerouted
-    extract_to $eco_dir/hold.spef
-    set hold_wns [worst_hold]
-    set setup_wns [sta::worst_slack -max -scene slow]
-    puts [format "after the hold buffers: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+    # No extraction follows here: extract_parasitics takes the detailed router's patch wires off the
+    # database, and revision A's round of run r43 that extracted at this point wrote a final database
+    # whose sign-off routing check read 7,236 M2 min-area and 1,455 M3 corner-spacing violations
+    # across the die, with the note that no wire had a patch. The final extraction, after the
+    # database is written, gives the round's figures.
+    puts "after the hold buffers: figures at the final extraction"
   }
 } elseif {!$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
   puts "no new cells are placed on $level, so the misses after the swaps stand"
