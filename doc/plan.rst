@@ -903,9 +903,10 @@ Ahead of the swaps, each clock leaf with a register clock pin whose slew at TT, 
 After the swaps for slew, the driver of each net with a pin still over the slew limit less the level's margin takes the next larger drive of the same cell and Vt.
 Only the nets of moved and resized cells, and the nets that pass over them, are routed again.
 The partitions keep no slew margin.
-At the tops the resize step and new cells stay off (``flow/config/palisade_vrf_eco.tcl``): with them on, revision B's round resized 128 drivers of the compress partition's south-channel buses, and its detailed route of the 739 nets that this touched ended with 226 violations that stood from its second pass to its 64th, shorts against the supply straps and cut spacing along the south channel (run r39). The clock-leaf step and the marker round are on, and the swaps for slew keep 10 ps of margin, since sign-off read two of revision B's enables 2 to 6 ps over the limit where the round had swapped them just under it (run r36).
+At the tops the resize step stays off, and new cells are hold buffers alone, on revision A only (``flow/config/palisade_vrf_eco.tcl``, ``flow/config/palisade_vrf_b_eco.tcl``; see below): with resizing on, revision B's round resized 128 drivers of the compress partition's south-channel buses, and its detailed route of the 739 nets that this touched ended with 226 violations that stood from its second pass to its 64th, shorts against the supply straps and cut spacing along the south channel (run r39). The clock-leaf step and the marker round are on, and the swaps for slew keep 10 ps of margin, since sign-off read two of revision B's enables 2 to 6 ps over the limit where the round had swapped them just under it (run r36).
 The round's detailed routes at the tops used to stall on the tree builder's non-default rule, which 200 of the top's clock nets carry: with the other nets' guides cleared or kept and the route stage's layers set alike, a copy of revision B's marker round stood at 611 violations after two passes, all but one M1 and M2 spacing at clock pins, and a copy with the rule off those nets ended its first pass with only the short it was mending (run r38). A level's ECO settings may therefore take the rule off for the round's detailed routes (``eco_clear_clock_ndr``, set at the tops), and it goes back on afterwards. A detailed route that stops on DRT-1231 (a pin with no access point, seen once on revision B's round in r39 on a flop's SE pin that no changed cell abutted) has the nets of that pin's cell taken off and routed again, and starts over, twice at most.
 The detailed router reads every net's wires and writes every net back, and a net without a route guide comes back without its wires: a marker round that had cleared the other nets' guides, as the round then did, left revision A of run r42 with 90 um of wire on the whole die and wrote it as the level's final database (this also fits the markers across the die after r40's strap step, which was not read again). The round now keeps every guide and stops if a net that it was not to route loses its wires or they fall under 95% of their wire data. With every guide kept the router routes the die again where it finds violations: on the same database a round for one marker took 64 passes to come down to 3 markers, and the flow's hold from -0.9 to -22.3 ps (r42), so a marker round at a top costs hold that the round does not give back, and the tops rely on a route stage that leaves no marker.
+With every guide kept, a round of hold buffers works at the top (``eco_new_cells hold``): on revision A of r43, whose sign-off missed hold by 7.2 ps on input paths into the ingress, command-queue and read-port registers, it placed 137 buffers, routed 680 nets again with no marker left (the route stage's one short went with them) and took sign-off's hold to +3.4 ps. No extraction may follow such a route before the final database is written, since ``extract_parasitics`` takes the detailed router's patch wires off the database: the first such database of r43 read 7,236 M2 min-area violations in sign-off's routing check. Revision B's round places no new cells: it passes without them, and with them its route restarted on DRT-1231 and the restart routed the whole die again (r43), as the marker round's restart had on revision A in r42.
 Two more steps serve the tops (run r40, ``flow/config/palisade_vrf_eco.tcl``).
 Sign-off holds each register on a port path within 5% of the period (62.5 ps) of the mean clock arrival, and the tops' trees of r39 missed it at the slow corner: the lanes of the ingress and read port in the south channel stood up to 65 ps after the mean, behind the delay buffers that the tree stage had given them while they were early, and on revision B single-flop leaves of the command queue's first entry up to 78.3 ps before it.
 The round finds the port registers as the ends of the paths from the inputs and the starts of the paths to the outputs (on r39's routed tops this found sign-off's own worst register, figure and count), and while one stands beyond the limit less 20 ps at the slow or the fast corner it swaps one buffer of its clock path, the deepest whose registers below all stand on the same side of the mean, to its faster Vt twin for a late register and its slower one for an early register; buffers above a partition's clk pin and the clock gates stay.
@@ -916,7 +917,7 @@ That step is gone from the round, and the tops' tree stage makes the same moves 
 The legaliser is not run on those spots, since it moved such a buffer back down into the full row at the channel's foot although the spot passed the placement check.
 In r41 the tree stage moved revision B's buffer to the same spot as the round's step had (1.54 um from the strap) and three more, and three aclk buffers of revision A.
 With the port-skew swaps alone, both tops pass port skew in sign-off (40.2 and 46.7 ps, r40).
-A round that placed hold buffers alone after these swaps, with the clock nets' rule off, was tried on both tops in r40 and left hold far worse after its extraction (-40.1 ps on revision A, with 55 router markers left, and -49.7 ps on revision B), so the tops' rounds place no new cells.
+A round that placed hold buffers alone after these swaps, with the clock nets' rule off, was tried on both tops in r40 and left hold far worse after its extraction (-40.1 ps on revision A, with 55 router markers left, and -49.7 ps on revision B); its route had cleared the other nets' guides, which took their wires off (r42), and the round has placed hold buffers on revision A since r43.
 A port-skew swap that takes the worst hold below where it stood before the step is taken back, since a slower first-entry buffer of the command queue had taken revision B's hold from -4.6 to -14.3 ps at a bare scan wire (r40).
 The hold that the tops lost between the route stage's repair and sign-off (about 10 ps, on input paths and scan shifts into registers clocked 50 to 54 ps after the mean, r39 and r40) is given back where it is lost: registers clocked more than 25 ps after their clock's mean arrival get 10 ps more hold uncertainty through a flow-only switch of the SDC (``late_register_hold_margin_ps``), which the tree stage, the route stage and the ECO round read; sign-off leaves it unset.
 Flat timing (``make flat-timing``) reads paths across the partition boundaries that sign-off reads through the partitions' timing views, and two of its differences get flow-only margins in the tops' back end (``flow/config/palisade_vrf_backend.tcl``). The views' hold checks at the partitions' inputs came out 16.5 ps under the flat figure on a compress-partition input of revision B in r42, mostly because the views' arcs appear to leave out the 5% derates on the partition's clock and input paths, so the partitions' inputs get 24 ps more hold uncertainty at the top (``partition_input_hold_margin_ps``; 12 ps in r35 to r41, 16 ps in r42). Linked flat, the port budgets count from the mean arrival over every level's registers, which on revision B of r41 was 17.8 ps later at SS than the top's own reference, so the clk inputs get 25 ps more setup margin (``port_input_setup_margin_ps``). Sign-off leaves both unset.

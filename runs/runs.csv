@@ -143,3 +143,8 @@ r42,palisade_vrf,final (ECO marker round with the untouched nets' guides cleared
 r42,palisade_vrf,final (ECO marker round with every guide kept),3.7,0.0,-22.3,,3,,21505,,0.5
 r42,palisade_vrf_b,8_finish (flow of f6a5947 with 16 ps partition input margin),-13.0,-19.0,-13.7,,0,,21907,,0.0
 r42,palisade_vrf_b,final (flow of f6a5947 with 16 ps partition input margin),30.7,0.0,-7.7,,0,,21907,,0.5
+r43,palisade_vrf,8_finish (flow of 8581e02),-55.2,-425.3,-13.4,,1,,21811,,0.0
+r43,palisade_vrf,final (flow of 8581e02; marker round),15.4,0.0,-17.3,,1,,21811,,0.5
+r43,palisade_vrf,final (flow of 3744156; 137 hold buffers),15.4,0.0,3.4,,0,,21948,,0.5
+r43,palisade_vrf_b,8_finish (flow of 8581e02),-22.1,-38.4,-15.4,,0,,22011,,0.0
+r43,palisade_vrf_b,final (flow of 8581e02 and of 3744156),12.4,0.0,-0.5,,0,,22011,,0.5

@@ -7,14 +7,14 @@ It is built as a bank partition placed four times, a compress partition and a to
 ![Routed bank group, 80 x 134.19 um](doc/images/vrf_bank_group_routed.png)
 
 The picture shows the routed bank group (run r21), drawn from its GDS on M2 to M6 by `make pictures`: the four SRAMs in two columns at the north, their pins facing the central channel, and the queues below them.
-The routed compress partition (r32), the routed top with its partitions' layouts and revision B (both r41, flow of d75cf25; the ECO rounds after it swap Vt only and leave the drawn layers as they are) are in `doc/images/vrf_compress_routed.png`, `doc/images/palisade_vrf_routed.png` and `doc/images/palisade_vrf_b_routed.png`, drawn by `make pictures`.
+The routed compress partition (r32), the routed top with its partitions' layouts and revision B (both r43, flow of 3744156) are in `doc/images/vrf_compress_routed.png`, `doc/images/palisade_vrf_routed.png` and `doc/images/palisade_vrf_b_routed.png`, drawn by `make pictures`.
 
 ## Targets and results
 
 The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
 The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
 The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B (`palisade_vrf_b`) was built with the flow of 2ec47e2 in r36 and misses sign-off on three slew pins. In r37 every level was built again on a new machine: both partitions came out byte for byte as signed off and pass their whole runs again, and the ECO round gained the clock-leaf and slew steps meant for revision B's misses (commits dd7d51b to 25aa8cd), whose detailed routes stalled at both tops, so that the tops keep them off; with them off, revision A came out of the flow of f52a857 with r35's figures and passes its whole run again on the new machine (r37).
-In r38 and r39 the top's tree, route and ECO settings changed for revision B's misses (commits f9abccc and e1b4b86), and in r39 both tops were built with the flow of e1b4b86 and run through `signoff`: revision B then meets its slew limits but misses hold, port skew and VDD drop, and revision A misses hold and port skew where its build with the flow of f52a857 passed (r35, r37). In r40 the tops' ECO round gained Vt swaps of clock buffers for port skew (commits 4d917b9 and 021564f), and both tops, rebuilt from r39's finish databases with the flow of 021564f, pass port skew and miss hold by 4.7 and 4.6 ps; revision B still misses its VDD drop. In r41 every level was built again from an empty build folder on a new machine, the partitions by `make partitions-backend` and everything else by `make signoff`: both partitions came out byte for byte as signed off and pass their whole runs, and both tops, with the clock buffers moved beside the supply straps before routing, more hold margin at late registers and the ECO round's hold step by clock Vt (commits d75cf25 to 321b201), pass their whole runs (`runs/r41_rebuild_straps_and_hold.rst`). The `palisade_vrf` column below gives r41's figures, from the flow of 321b201, which is the flow at the head of this repository.
+In r38 and r39 the top's tree, route and ECO settings changed for revision B's misses (commits f9abccc and e1b4b86), and in r39 both tops were built with the flow of e1b4b86 and run through `signoff`: revision B then meets its slew limits but misses hold, port skew and VDD drop, and revision A misses hold and port skew where its build with the flow of f52a857 passed (r35, r37). In r40 the tops' ECO round gained Vt swaps of clock buffers for port skew (commits 4d917b9 and 021564f), and both tops, rebuilt from r39's finish databases with the flow of 021564f, pass port skew and miss hold by 4.7 and 4.6 ps; revision B still misses its VDD drop. In r41 every level was built again from an empty build folder on a new machine, the partitions by `make partitions-backend` and everything else by `make signoff`: both partitions came out byte for byte as signed off and pass their whole runs, and both tops, with the clock buffers moved beside the supply straps before routing, more hold margin at late registers and the ECO round's hold step by clock Vt (commits d75cf25 to 321b201), pass their whole runs (`runs/r41_rebuild_straps_and_hold.rst`). In r43 `make signoff` ran from an empty build folder in a fresh clone (commit 8581e02): both partitions came out byte for byte as before and pass, revision B passes, and revision A failed on input hold (-7.2 ps) and one router short; with hold buffers in revision A's ECO round and no extraction after that round's route (commits 7116ed1 and 3744156), the same build passes at all four levels (`runs/r43_make_signoff_from_empty.rst`). The `palisade_vrf` column below gives r43's figures, from the flow of 3744156, which is the flow at the head of this repository.
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
@@ -25,23 +25,23 @@ Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` n
 | `bench_read_latency_cycles` | 6 | | | 5 |
 | utilisation as placed | 53%, 50% | 53.0% (r11) | 49.2% (r22) | |
 | top channel width | at most 12 um | | | 11.2 um (`make check-floorplan-levels`) |
-| SLVT share | at most 25% | 0%, final (`make check-vt`) | 0.4%, final (r32) | 0.5%, final (r41) |
-| global route overflow | none | none (r21) | none after the tree (r31) | none after the tree (r41) |
-| router markers | 0 | 0 (r21) | 0 (r31) | 0 (r41) |
-| setup | 0 ps or more | +32.3 ps, sign-off (r23, r35, r41) | +5.4 ps, sign-off (r32, r35, r41) | +12.3 ps, sign-off (r41) |
-| hold | 0 ps or more | +3.6 ps, sign-off (r23, r35, r41) | +2.7 ps (SS), +5.0 ps (FF), sign-off (r32, r35, r41) | +0.47 ps (FF), sign-off (r41) |
-| static IR drop | 1% a level | 0.25% (r23, estimate) | 0.23% (r32, estimate) | VSS 0.95%, VDD 0.86% (r41, with the partitions' own power, estimate) |
-| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 103.0 ps about 331.3 ps (r31) | 120.8 ps about 448.7 ps (r41, final) |
-| clock-pin slew at TT | at most 60 ps | pass (r23) | 53.8 ps, pass (r32) | 52.1 ps, pass (r41) |
-| port skew | within 62.5 ps of the mean | pass (r23) | 54.3 ps, pass (r32) | 50.5 ps, pass (r41) |
-| DRC, LVS | no class beyond a stock block's | pass (r30, r34, r41) | pass (r32, r34, r41) | pass (r41) |
+| SLVT share | at most 25% | 0%, final (`make check-vt`) | 0.4%, final (r32) | 0.5%, final (r43) |
+| global route overflow | none | none (r21) | none after the tree (r31) | none after the tree (r43) |
+| router markers | 0 | 0 (r21) | 0 (r31) | 0, final (r43; the route stage left 1, which the ECO round's route took away) |
+| setup | 0 ps or more | +32.3 ps, sign-off (r23, r35, r41, r43) | +5.4 ps, sign-off (r32, r35, r41, r43) | +15.4 ps, sign-off (r43) |
+| hold | 0 ps or more | +3.6 ps, sign-off (r23, r35, r41, r43) | +2.7 ps (SS), +5.0 ps (FF), sign-off (r32, r35, r41, r43) | +3.4 ps (FF), sign-off (r43) |
+| static IR drop | 1% a level | 0.25% (r23, estimate) | 0.23% (r32, estimate) | VSS 0.95%, VDD 0.86% (r43, with the partitions' own power, estimate) |
+| clock spread at the flops (slow) | | 48.9 ps about 258.2 ps (r21) | 103.0 ps about 331.3 ps (r31) | 122.0 ps about 451.4 ps (r43, final) |
+| clock-pin slew at TT | at most 60 ps | pass (r23) | 53.8 ps, pass (r32) | 49.4 ps, pass (r43) |
+| port skew | within 62.5 ps of the mean | pass (r23) | 54.3 ps, pass (r32) | 48.9 ps, pass (r43) |
+| DRC, LVS | no class beyond a stock block's | pass (r30, r34, r41, r43) | pass (r32, r34, r41, r43) | pass (r41, r43) |
 | data connections kept from global route | every cell | pass (r30) | pass (r32) | pass (r34) |
 | scan shift | every chain | 3 chains pass, final (`make scan-sim`) | 3 chains pass, final (r32, `make scan-sim`) | 16 chains through the partitions pass, final (r34) |
-| `signoff` whole run | SIGNOFF PASS | PASS (r23, r30, r34, r35, r41) | PASS (r32, r34, r35, r41) | PASS (r35, r41; revision B r41) |
+| `signoff` whole run | SIGNOFF PASS | PASS (r23, r30, r34, r35, r41, r43) | PASS (r32, r34, r35, r41, r43) | PASS (r35, r41, r43; revision B r41, r43) |
 
 ## Status
 
-Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL (frozen), the self-checking testbench with coverage and mutants passing at every level, the flow through routing, fill, the ECO round, GDS and timing views for the partitions, the top's tree and detailed route, and whole sign-off runs at every level: all four levels, revision B included, give SIGNOFF PASS with the flow of 321b201 (r41).
+Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL (frozen), the self-checking testbench with coverage and mutants passing at every level, the flow through routing, fill, the ECO round, GDS and timing views for the partitions, the top's tree and detailed route, and whole sign-off runs at every level: all four levels, revision B included, give SIGNOFF PASS with the flow of 321b201 (r41) and again with the flow of 3744156 (r43).
 The bank group is signed off: `signoff run signoff/vrf_bank_group.toml` gives SIGNOFF PASS (r23, r30, and again on its current GDS in r34).
 The compress partition is signed off: `signoff run signoff/vrf_compress.toml` gives SIGNOFF PASS (r32, and again on its current GDS in r34), with its far leaf runs fed through repeaters and its last slew and hold misses mended by Vt swaps in the ECO round; its figures are in `runs/signoff.csv`.
 The top's first whole sign-off run failed (r27) on a scan restitch that had rewired one flop's logic; that and its other findings are fixed in the flow, and `make check-connections` now compares every level's data connections with those at global route.
@@ -55,18 +55,18 @@ Revision B's misses were read again in r38: the tree stage of f9abccc takes a bu
 Sign-off of both tops with the flow of e1b4b86 (r39): revision B passes electrical and clock-pin slew, both of which it missed in r36, and everything else but hold at FF (-4.6 ps, 4 endpoints, a bare scan shift wire between two command-queue flops), port skew (78.3 ps against 62.5 ps) and VDD drop (1.23% against 1%); revision A passes everything but hold at FF (-4.0 ps, 23 endpoints, from input port `rd_reg[4]`) and port skew (65.2 ps). The misses stand in `signoff/pending` with their figures; the DRC lines of both runs are in the run record (`runs/r39_partition_pin_slew.rst`).
 Reading r39's misses and mending two of them (r40, `runs/r40_port_skew_and_straps.rst`): the late port registers of both tops are the south channel's ingress and read-port lanes, behind delay buffers that the tree stage gave that branch while it was early, and revision B's early ones two single-flop leaves of the command queue's first entry. The ECO round now swaps one clock buffer of each port register beyond 42.5 ps of the mean at a time, the deepest whose registers below all stand on its side, to its faster or slower Vt twin; on the routed tops this took revision A's latest port register from +65.2 to +40.2 ps (81 swaps) and revision B's from +59.1 and -80.5 ps to +45.9 and -47.3 ps (86 swaps), with setup unchanged, and both sign-off runs of r40 pass port skew, so those pending rows are gone. Revision B's VDD hotspot is a register-tree buffer at the east end of the 5.7 um rail rows between bank groups 1 and 2, 3.5 um along the rails from their only M5 strap; an ECO step that moved it and three more clock buffers beside the strap brought sign-off's VDD drop to 0.86%, but the round's detailed route of those few nets left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check, so that step is off and the drop stays open. A round of hold buffers alone left hold at -40.1 and -49.7 ps after its extraction, so the tops still place no new cells in the round. Hold stays at -4.7 ps on revision A (28 endpoints, input paths into the late south lanes whose cells are already RVT, and one scan shift at -0.6 ps at SS whose launch the swaps moved earlier) and -4.6 ps on revision B (7 endpoints, bare scan shift wires).
 Mending the last misses (r41, `runs/r41_rebuild_straps_and_hold.rst`), on a rebuild of every level from an empty build folder: the tops' tree stage now moves each clock buffer that stands more than 2.7 um from an M5 strap beside one and fixes it there before routing (revision B's hotspot buffer among four, and three aclk buffers of revision A), so that the ECO round routes nothing; registers clocked more than 25 ps after their clock's mean get 10 ps more hold uncertainty in the flow through a flow-only switch of the SDC; the round takes back port-skew swaps that lower the worst hold; and a new step of the round mends hold misses whose data cells are all RVT by swapping the capture register's leaf clock buffer to its faster twin or the launch register's to its slower one, within setup, worst-hold and port-skew bounds, to 2 ps (18 swaps on revision A, 6 on B). Both tops then give SIGNOFF PASS (setup +12.3 and +16.4 ps, hold +0.47 and +0.36 ps at FF, port skew 50.5 and 49.7 ps, drop 0.95% on VSS and 0.86% on VDD, estimates), recorded in `runs/signoff.csv`. On those final databases `make sim-x`, `make scan-sim`, `make check-vt`, `make check-ir`, `make check-floorplan-levels`, `make check-connections` and `make compare-revisions` pass, and `make flat-timing` does not (see Open).
+Flat timing and a rebuild from an empty build folder (r42, r43; `runs/r42_partition_margin_and_eco_wires.rst`, `runs/r43_make_signoff_from_empty.rst`): a trial of both tops with 16 ps of hold margin at the partitions' inputs (r42) passed revision B's whole run but still read flat hold -0.2 ps on a compress-partition input, where the partition's view checks hold 16.5 ps under the flat figure, mostly the 5% derates that the view's arcs appear to leave out; the tops' back end now keeps 24 ps there, and 25 ps more setup margin on the clk inputs, since flat timing counts the port budgets from a reference register 17.8 ps later than the top's own (commit 8581e02). The same trial found why the ECO round's detailed route had been unusable at the tops: with the untouched nets' route guides cleared, the router wrote every net back without its wires (revision A's marker round left 90 um of wire on the die); the round now keeps every guide and stops if an untouched net loses its wires, a check seen to fail on that input. With that, a round of hold buffers works at the top: on r43's revision A it placed 137, routed 680 nets again with no marker left, and took sign-off's hold from -7.2 to +3.4 ps, once the extraction that had followed its route, which takes the router's patch wires off the database and broke sign-off's routing check with 7,236 min-area violations, was moved after the final write (commits 7116ed1 and 3744156). Revision B's round places none, since it passes without them and with them its route restarted on DRT-1231 and routed the whole die again. On r43's final databases `make signoff` ended with no failure: all four whole runs pass, and `make sim-x`, `make scan-sim`, `make check-vt`, `make check-ir`, `make flat-timing` (worst hold +3.4 and +3.6 ps at FF, worst setup +15.4 and +25.7 ps at SS), `make check-floorplan-levels`, `make check-connections` and `make compare-revisions` pass.
 The partition clk pins' spread at the top (11.8 ps at the tree stage, 52.5 ps after routing) comes from the clock spine: the tree stage estimates its four 100 um stages on M6, and detailed routing put them on M4, whose resistance is 1.7 times as high, so the east partitions arrive up to 18 ps later than estimated (r37).
 CI passes.
 
 Open, most important first:
 
-1. Flat timing (`make flat-timing`, the levels' final netlists linked flat with their stitched SPEFs) on r41's final databases misses by less than 2 ps where sign-off through the partitions' views passes: revision A's functional mode reads hold -1.7 ps at the fast corner on a path from an ingress output lane into a compress-partition register (`u_compress/u_upper_lanes.entry_data_0[188]_reg`), and revision B's reads hold -0.6 ps at the fast corner and setup -1.4 ps at the slow corner, the latter from `in_valid` into `u_ingress.ready_q_reg`, whose input budget counts, linked flat, from the mean over the partitions' flops as well (516.2 ps against the top's own 467.3 ps). The hold margin that sign-off leaves at FF is under half a picosecond on both tops.
-2. The ECO round's detailed route is not usable at the tops: routing a few moved clock buffers again left over 2,000 corner-spacing and min-area markers across the die in sign-off's routing check and a few wires missing from the GDS (r40), and its route of 739 nets after resizing the south channel's bus drivers ended at 226 violations (r39). The tops' rounds therefore add no cell and resize nothing; the clock buffers beside the straps are now moved before routing, and the last hold misses are mended by Vt swaps (r41). What the round's detailed route rewrites outside the nets that it is given has not been read.
-3. `make signoff` ran in r41 on a build whose partitions `make partitions-backend` had made just before; it built both tops, ran the four sign-off runs and the checks, and ended with three failures (revision A's hold, revision B's drop row and hold, and flat timing), which the ECO commits after it mended but for flat timing. It has not yet run from an empty build folder in one go.
+1. Flat timing passes on r43's final databases (worst hold +3.4 ps on revision A and +3.6 ps on revision B, functional mode at the fast corner), with a thin margin. The partitions' timing views appear to leave out the 5% derates on the partitions' own clock and input paths (r42: a compress-partition input's hold check read 16.5 ps under the flat figure), so the tops' back end keeps 24 ps more hold margin at the partitions' inputs and flat timing remains the only check of those paths.
+2. A route-stage marker at a top is not mended: revision A's detailed route left one short on M6 between `net138` and the compress partition's obstruction beside its east-edge pin `scan_out[1]` in r42 and again in r43, and the ECO round's marker round, even with M6 and M7 blocked over the partition's edge, drew it again; in r43 the hold-buffer round's route took it away. A round whose detailed route restarts after DRT-1231 routes the whole die again (r42's revision A: hold from -0.9 to -22.3 ps in the flow; r43's revision B: 333 violations left), which is why revision B's round places no hold buffers. The ECO steps that move clock leaves or swap for slew and then extract would lose the router's patch wires, as the hold round did before commit 3744156; neither has routed anything since r37.
+3. The late-register margin's cost at the tree stage (3,092 and 3,241 hold buffers there in r43, against 2,286 on revision A in r35 before that margin) has not been weighed against what it saves later.
 4. The clock spine's routing layer (M4 against the estimate's M6) is not yet fixed in the tree stage or the route stage.
 5. The partitions' timing views carry no slew limit on their input pins; the top's route stage sets one on the whole design in their place.
 6. `signoff/pending` keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
-7. The flow-only hold margin at late registers also takes effect at the tree stage, which reads the SDC with the tree built, while its comments in `flow/config/palisade_vrf_backend.tcl` and the SDC name only the route stage and the ECO round (the comments are left as they stand until the tops are next rebuilt, since they are inputs of every top stage); the margin's cost at the tree stage (2,967 and 3,204 hold buffers there, against 2,286 on revision A in r35) has not been weighed.
 
 The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
 The misses that are allowed to land stand in `signoff/pending` with their figures.
