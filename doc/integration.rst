@@ -71,8 +71,7 @@ The datapath must therefore deliver a compress's beats without waiting for the r
 Source reads.
 A read that fetches the source register of a compress is marked with ``rd_source``, and its response with ``rd_data_source``.
 A source read waits only for compresses whose beats have all been accepted, so a compress can fetch its own source, and an in-place compress its own destination.
-The datapath must present the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
-A source read presented earlier can miss the previous compress's writes to its register, even when that compress's beats are all in and only its command is still held.
+The datapath must present the source reads of a compress within the window given in the Palisade-VRF interface, Ordering.
 A source read can pass one waiting ordinary read.
 While an accepted compress still has beats to come, the datapath must keep at most one ordinary read outstanding (accepted and not yet answered).
 A second ordinary read that must wait holds the read port and keeps out the source reads that the compress needs, and neither then completes.

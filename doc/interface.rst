@@ -87,6 +87,8 @@ Ingress
      - in
      - destination register, checked against the command's
 
+An offer on the ``in``, ``cmd`` or ``rd`` port can change or be withdrawn before it is accepted.
+
 Beats are assigned to commands in order of acceptance.
 A command for ``N`` beats takes the next ``N`` beats accepted after the beats of earlier commands, whether they arrived before or after the command.
 Within a compress the active elements are numbered in the order of beats and, within a beat, of increasing slot.
@@ -130,7 +132,7 @@ Command and done
 Up to four commands can be outstanding, counted from acceptance until their done is taken.
 Dones are given in command order.
 A done is given only once every element of its compress has been written into the SRAMs.
-``done_reg`` and ``done_count`` hold while ``done_valid`` is high and ``done_ready`` is low.
+``done_valid``, ``done_reg`` and ``done_count`` hold until the done is taken.
 
 Read port
 ---------
@@ -184,14 +186,16 @@ A steady stream of reads therefore keeps commands out.
 A source read waits only for compresses to its register whose beats have all been accepted.
 A source read and a command accepted at the same edge are ordered with the source read first.
 It does not wait for the compress that is taking beats, nor for commands accepted after that one, so a compress can fetch its own source, and an in-place compress (source and destination the same) can fetch its own destination.
-The datapath must present the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
+The datapath must present the source reads of a compress only at edges after those that accepted both the command and the last beat of the previous compress, and before its own last beat is accepted.
+A source read can show writes of compresses ordered after it, when their beats are accepted while it waits.
 While an accepted compress still has beats to come, at most one ordinary read may be outstanding (accepted and not yet answered), since a second one that must wait holds the port and keeps out the source reads that the compress needs.
 
 Two compresses to one register are applied in command order, so the second overwrites the elements that both write.
 Element writes never reorder within a register.
 
 Read latency without contention is 5 cycles from the accepting edge to the edge after which ``rd_data_valid`` is high.
-The latency of a write without contention, from the edge that accepts the beat of a one-beat compress to ``done_valid``, is 9 cycles when its command was accepted no later than its beat.
+The latency of a write without contention, from the edge that accepts the beat of a one-beat compress with at least one active element to ``done_valid``, is 9 cycles when its command was accepted no later than its beat.
+When that beat has no active element, ``done_valid`` follows 6 cycles after the same edge.
 A dense 256-element compress on an idle unit (nothing outstanding when its command is accepted, no reads) gives ``done_valid`` within 48 cycles of its command, and a sustained stream of dense compresses gives one done every 32 cycles.
 
 Misuse
@@ -247,6 +251,8 @@ AXI4-Lite
 The write address and data can arrive in either order or together.
 One write and one read are handled at a time.
 A read and a write of one register at the same ``aclk`` edge return the value from before the write.
+A write to ``CTRL`` or ``READ_PRIO`` acts in the ``clk`` domain from the second ``clk`` edge after the ``aclk`` edge that raises ``s_axi_bvalid``, and the old or the new value can act at the first.
+A read accepted at a later ``aclk`` edge than the write's last handshake returns the new value.
 Address bits ``[1:0]`` are ignored, and ``s_axi_wstrb`` selects the bytes written.
 Bits outside the named fields read as 0 and ignore writes.
 
@@ -272,7 +278,7 @@ Bits outside the named fields read as 0 and ignore writes.
      - ``STATUS``
      - read-only
      - 0
-     - bit 0 busy, bit 1 read waiting, bits 4:2 commands outstanding
+     - bit 0 busy, bit 1 read waiting (an accepted read has not yet issued), bits 4:2 commands outstanding
    * - 0x010
      - ``BEATS``
      - read-only
@@ -308,11 +314,13 @@ With compress enable at 0, ``cmd_ready`` is low, and ``in_ready`` takes only the
 With read enable at 0, ``rd_ready`` is low unless an accepted ordinary read waits in the parking register, so that the source reads of a compress that such a read waits for can still be accepted.
 With count enable at 0, the event counters hold.
 The counters are 32 bits wide, count in the ``clk`` domain and wrap.
-A read of a counter returns a value that was current within two ``clk`` cycles of the read address being accepted.
+A read of ``STATUS`` or of a counter returns a value that was current within two ``clk`` cycles of the read address being accepted.
+``ELEMENTS`` and ``MISMATCH`` count an element or a beat before its compress's done is given.
 ``busy`` is set while any command is outstanding or any beat is held at ingress.
 
 In write-first mode a read that is ready to issue is held while any element is waiting to be written, and issues when none is waiting or once it has been held for the starvation limit in cycles, whichever comes first.
 An element counts as waiting from the edge at which the top counts its grant from the compress partition until the edge at which it counts the element's write, and the read port sees that count one edge later.
 A read that is ready in the first few cycles after a beat is accepted can therefore issue ahead of that beat's elements.
 With elements waiting throughout, a read returns exactly the starvation limit later than it would without them.
+A held read keeps ``rd_ready`` low until it issues, unless it waits in the parking register.
 In the default mode (bit 0 clear) a read issues as soon as its ordering allows, and a steady stream of reads can delay element writes, and so compress progress, without bound.
