@@ -55,7 +55,7 @@
       "+test=sparse",
       "+test=done_backpressure",
       "+test=misuse+counters",
-      "+test=source_reads+overlap",
+      "+test=source_reads+overlap+empty_writes",
       "+test=cases",
       "+test=credits+completion+priority"
     ]

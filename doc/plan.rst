@@ -244,6 +244,7 @@ Completion.
 For each bank the top counts grants (``bank_valid``) and writes (``write_done``) in 8-bit counters.
 At ``retire_valid`` the grant counts, including that cycle's grants, are stored with the oldest command that has not retired.
 An empty last beat retires too, so a zero-beat command is written only when every element granted before it has been written.
+A command that writes nothing is marked empty, at its acceptance when it is for zero beats, or when its last beat is paired and none of its beats had an active element, and reads do not wait for it (see `Ordering`_).
 The oldest unwritten command becomes written once it has retired and, for every bank, the write count minus its stored grant count, taken modulo 256, is below 128.
 An equality test would not serve, because a bank can go on to write elements of later compresses while the command still waits for another bank, and its count then passes the stored one.
 The counts are compared modulo 256.
@@ -370,7 +371,8 @@ Reads are released by the written state and not by the done handshake, so a held
 
 Ordinary reads.
 A read takes the port of all sixteen banks at one edge, so its beat is read from a single state of the register.
-An ordinary read waits, in the request register or the parking register, while any unwritten command in the queue has its register.
+An ordinary read waits, in the request register or the parking register, while any unwritten command in the queue that is not empty has its register.
+An empty command writes nothing, and it counts as written only once every earlier command has been written, so a read that waited for it would wait for compresses to other registers.
 A command accepted at the same edge as the read counts as ordered before it.
 ``cmd_ready`` falls at every edge that accepts a read and stays low until every accepted read has issued, so no command can be ordered between a read and its issue.
 Ordinary reads issue in order of acceptance.
@@ -378,7 +380,7 @@ There is one parking register, so a second ordinary read that must wait stays in
 Source reads cannot be accepted meanwhile, so while an accepted compress still has beats to come, the datapath keeps at most one ordinary read outstanding (Palisade-VRF interface, Ordering).
 
 Source reads.
-A source read waits only for unwritten filled commands.
+A source read waits only for unwritten filled commands that are not empty.
 It does not wait for the compress that is taking beats, so a compress can fetch its own source, and an in-place compress its own destination.
 A source read passes an ordinary read that waits in the parking register, source reads issue in order among themselves, and ``rd_data_source`` marks their responses.
 The datapath presents the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.

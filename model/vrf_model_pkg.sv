@@ -408,9 +408,10 @@ package vrf_model_pkg;
         source_reads.push_back(request);
       end else begin
         // it waits only for the last command to its register ordered before it
+        // that takes beats, since a command without beats writes nothing
         request.limit = 0;
         for (int c = commands.size() - 1; c >= pair_index; c--) begin
-          if (commands[c].register_number == register_number) begin
+          if (commands[c].register_number == register_number && commands[c].beats != 0) begin
             request.limit = c + 1;
             break;
           end

@@ -71,6 +71,7 @@ module palisade_vrf
   logic                              pair_last;
   logic [REGISTER_BITS-1:0]          pair_reg;
   logic                              pair_take;
+  logic                              pair_active;
   logic [1:0]                        held_beats;
   logic [2:0]                        beats_owed;
   logic                              beat_accepted;
@@ -106,6 +107,7 @@ module palisade_vrf
   logic [REGISTER_BITS-1:0]          entry_reg [COMMAND_QUEUE_DEPTH];
   logic [COMMAND_QUEUE_DEPTH-1:0]    entry_written;
   logic [COMMAND_QUEUE_DEPTH-1:0]    entry_accepted;
+  logic [COMMAND_QUEUE_DEPTH-1:0]    entry_empty;
   logic                              outstanding;
   logic                              reads_issued;
   logic                              read_waiting;
@@ -151,6 +153,7 @@ module palisade_vrf
     .pair_last      (pair_last),
     .pair_reg       (pair_reg),
     .pair_take      (pair_take),
+    .pair_active    (pair_active),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_data      (beat_data),
@@ -187,6 +190,7 @@ module palisade_vrf
     .pair_last      (pair_last),
     .pair_reg       (pair_reg),
     .pair_take      (pair_take),
+    .pair_active    (pair_active),
     .held_beats     (held_beats),
     .bank_valid     (bank_valid),
     .retire_valid   (retire_valid),
@@ -196,6 +200,7 @@ module palisade_vrf
     .entry_reg      (entry_reg),
     .entry_written  (entry_written),
     .entry_accepted (entry_accepted),
+    .entry_empty    (entry_empty),
     .beats_owed     (beats_owed),
     .outstanding    (outstanding),
     .commands       (commands),
@@ -222,6 +227,7 @@ module palisade_vrf
     .entry_reg       (entry_reg),
     .entry_written   (entry_written),
     .entry_accepted  (entry_accepted),
+    .entry_empty     (entry_empty),
     .outstanding     (outstanding),
     .issue_valid     (issue_valid),
     .issue_row       (issue_row),

@@ -24,6 +24,7 @@ module vrf_command_queue
   output logic                             pair_last,
   output logic [REGISTER_BITS-1:0]         pair_reg,
   input  logic                             pair_take,
+  input  logic                             pair_active,
   input  logic [1:0]                       held_beats,
 
   input  logic [BANKS-1:0]                 bank_valid,
@@ -35,6 +36,7 @@ module vrf_command_queue
   output logic [REGISTER_BITS-1:0]         entry_reg [COMMAND_QUEUE_DEPTH],
   output logic [COMMAND_QUEUE_DEPTH-1:0]   entry_written,
   output logic [COMMAND_QUEUE_DEPTH-1:0]   entry_accepted,
+  output logic [COMMAND_QUEUE_DEPTH-1:0]   entry_empty,
   output logic [2:0]                       beats_owed,
   output logic                             outstanding,
 
@@ -88,6 +90,7 @@ module vrf_command_queue
   logic [DEPTH-1:0]          retire_load;
   logic [DEPTH-1:0]          accepted_now;
   logic                      pending_now;
+  logic                      active_taken;
 
   // handshakes
   assign cmd_ready = ready_q & reads_issued & reset_n;
@@ -242,6 +245,7 @@ module vrf_command_queue
       write_pointer <= '0;
       occupancy <= '0;
       taken <= '0;
+      active_taken <= 1'b0;
       entry_valid <= '0;
       paired <= '0;
       retired <= '0;
@@ -257,6 +261,7 @@ module vrf_command_queue
       end
 
       if (pair_take) begin
+        active_taken <= !pair_last & (active_taken | pair_active);
         if (pair_last) begin
           taken <= '0;
           paired[pair_pointer] <= 1'b1;
@@ -283,6 +288,9 @@ module vrf_command_queue
   end
 
   // entry fields
+  // A command that writes nothing is marked empty, at its acceptance or once its last beat is
+  // paired, since it counts as written only once every earlier command is, and reads of its
+  // register must not wait for that.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic               entry_clk;
     count_t [BANKS-1:0] grants_q;
@@ -292,10 +300,15 @@ module vrf_command_queue
         entry_reg[entry] <= '0;
         beats[entry] <= '0;
         element_count[entry] <= '0;
+        entry_empty[entry] <= 1'b0;
       end else begin
         if (accept && tail == pointer_t'(entry)) begin
           entry_reg[entry] <= cmd_reg;
           beats[entry] <= cmd_beats;
+          entry_empty[entry] <= cmd_beats == 5'd0;
+        end
+        if (pair_take && pair_last && pair_pointer == pointer_t'(entry)) begin
+          entry_empty[entry] <= !(active_taken | pair_active);
         end
         if (retire_load[entry]) begin
           element_count[entry] <= retire_count;
@@ -385,6 +398,11 @@ module vrf_command_queue
       assert (!retire_valid || (entry_valid[retire_pointer] && paired[retire_pointer] && !retired[retire_pointer]));
       assert (!becomes_written || entry_valid[write_pointer]);
       assert (oldest_retired == (retired[write_pointer] & !entry_written[write_pointer]));
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (entry_valid[entry] && retired[entry]) begin
+          assert (entry_empty[entry] == (element_count[entry] == 9'd0));
+        end
+      end
     end
   end
 

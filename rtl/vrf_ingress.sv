@@ -19,6 +19,7 @@ module vrf_ingress
   input  logic                                pair_last,
   input  logic [REGISTER_BITS-1:0]            pair_reg,
   output logic                                pair_take,
+  output logic                                pair_active,
 
   output logic                                beat_valid,
   input  logic                                beat_ready,
@@ -62,6 +63,7 @@ module vrf_ingress
   assign load = pair_valid & (pair_empty | (held_beats != 2'd0)) & (!valid_q | beat_ready);
   assign pop = load & !pair_empty;
   assign pair_take = load;
+  assign pair_active = !pair_empty & (|slot_mask[read_slot]);
 
   assign held_next = held_beats + {1'b0, push} - {1'b0, pop};
 

@@ -21,6 +21,7 @@ module vrf_read_port
   input  logic [REGISTER_BITS-1:0]            entry_reg [COMMAND_QUEUE_DEPTH],
   input  logic [COMMAND_QUEUE_DEPTH-1:0]      entry_written,
   input  logic [COMMAND_QUEUE_DEPTH-1:0]      entry_accepted,
+  input  logic [COMMAND_QUEUE_DEPTH-1:0]      entry_empty,
   input  logic                                outstanding,
 
   output logic                                issue_valid,
@@ -68,11 +69,12 @@ module vrf_read_port
   assign accept = rd_valid & rd_ready;
 
   // ordering hazards against the command queue
+  // A command that writes nothing orders no read, though it counts as written only in command order.
   always_comb begin
     request_blocked = 1'b0;
     parked_blocked = 1'b0;
     for (int entry = 0; entry < COMMAND_QUEUE_DEPTH; entry++) begin
-      if (entry_valid[entry] && !entry_written[entry]) begin
+      if (entry_valid[entry] && !entry_written[entry] && !entry_empty[entry]) begin
         if (entry_reg[entry] == request_reg && (!request_source || entry_accepted[entry])) begin
           request_blocked = 1'b1;
         end

@@ -1286,6 +1286,178 @@
       read_back(10, 13);
     endtask
 
+    // reads of a register whose compresses write nothing, or nothing in their
+    // first beat, while unrelated compresses are still short of beats or writing
+    task automatic test_empty_writes();
+      int tags[$];
+      int tag;
+      int reference;
+      int beats_before;
+      longint start;
+      logic [511:0] data;
+      reset_all();
+      fill(25, 26);
+      fill(15, 15);
+      fill(20, 21);
+
+      // a command without beats behind one that has none of its beats yet
+      reference = push_read(5'd26, 4'd12);
+      wait_idle();
+      start = edge_count + 2;
+      tags = {};
+      tags.push_back(push_command(5'd10, 5'd2, start));
+      tags.push_back(push_command(5'd26, 5'd0, start + 1));
+      tag = push_read(5'd26, 4'd12, 1'b0, start + 5);
+      for (int b = 0; b < 2; b++) begin
+        push_beat(5'd10, 16'hFFFF, random_data(), start + 200);
+      end
+      check_prompt_read("command without beats: read of v26 beat 12", tag, reference, start);
+      wait_idle();
+      check_done_order("command without beats", tags, start);
+
+      // a one-beat compress whose beat has no active element, behind a dense one
+      reference = push_read(5'd25, 4'd12);
+      wait_idle();
+      start = edge_count + 2;
+      tags = {};
+      tags.push_back(push_compress(5'd11, 16, 100, start));
+      tags.push_back(push_command(5'd25, 5'd1, start + 1));
+      push_beat(5'd25, 16'h0000, random_data(), start);
+      tag = push_read(5'd25, 4'd12, 1'b0, start + 18);
+      check_prompt_read("beat without active elements: read of v25 beat 12", tag, reference, start);
+      if (beat_edges[$] >= read_accept_edge_of_tag[tag]) begin
+        model.fail($sformatf("beat without active elements: beat of v25 accepted at edge %0d, not before the read at edge %0d",
+                             beat_edges[$] - start, read_accept_edge_of_tag[tag] - start));
+      end
+      wait_idle();
+      check_done_order("beat without active elements", tags, start);
+
+      // a source read of a register whose compress has no beats, for the
+      // compress that is taking beats
+      reference = push_read(5'd15, 4'd7);
+      wait_idle();
+      start = edge_count + 2;
+      tags = {};
+      tags.push_back(push_compress(5'd6, 16, 100, start));
+      tags.push_back(push_command(5'd15, 5'd0, start + 1));
+      tags.push_back(push_command(5'd30, 5'd1, start + 2));
+      tag = push_read(5'd15, 4'd7, 1'b1, start + 19);
+      check_prompt_read("source read, command without beats: read of v15 beat 7", tag, reference, start);
+      push_beat(5'd30, random_mask(70), read_data_of_tag[tag]);
+      wait_idle();
+      check_done_order("source read, command without beats", tags, start);
+
+      // a read taken between the beats of a compress whose first beat has no
+      // active element waits for the second beat's elements
+      start = edge_count + 2;
+      beats_before = beat_edges.size();
+      data = random_data();
+      tags = {};
+      tags.push_back(push_command(5'd20, 5'd2, start));
+      push_beat(5'd20, 16'h0000, random_data(), start);
+      push_beat(5'd20, 16'hFFFF, data, start + 30);
+      tag = push_read(5'd20, 4'd0, 1'b0, start + 5);
+
+      // the only ordinary read outstanding, so an ordinary response is its own
+      while (!read_edge_of_tag.exists(tag) && !(rd_data_valid && !rd_data_source)) begin
+        next_cycle();
+        if (edge_count - start > HANG_CYCLES) begin
+          fatal("hang: read of v20 not answered");
+        end
+      end
+      if (beat_edges.size() <= beats_before || beat_edges[beats_before] >= read_accept_edge_of_tag[tag]) begin
+        model.fail($sformatf("first beat without active elements: read of v20 at edge %0d not taken after the first beat",
+                             read_accept_edge_of_tag[tag] - start));
+      end
+      if (beat_edges.size() <= beats_before + 1) begin
+        model.fail($sformatf("first beat without active elements: read of v20 beat 0 accepted at edge %0d answered at edge %0d, before the second beat was accepted",
+                             read_accept_edge_of_tag[tag] - start, edge_count - start));
+      end else begin
+        wait_read(tag);
+        $display("first beat without active elements: read of v20 beat 0 accepted at edge %0d, second beat at %0d, answered at %0d",
+                 read_accept_edge_of_tag[tag] - start, beat_edges[beats_before + 1] - start, read_edge_of_tag[tag] - start);
+        if (read_data_of_tag[tag] !== data) begin
+          model.fail("first beat without active elements: read of v20 beat 0 returned other data than the second beat");
+        end
+      end
+      wait_idle();
+      check_done_order("first beat without active elements", tags, start);
+
+      // a parked read waits for the compress to its register, not for a later
+      // command without beats to that register behind a compress short of beats
+      start = edge_count + 2;
+      data = random_data();
+      tags = {};
+      tags.push_back(push_command(5'd21, 5'd1, start));
+      tags.push_back(push_command(5'd22, 5'd2, start));
+      tags.push_back(push_command(5'd21, 5'd0, start));
+      wait_command_accepted(tags[2]);
+      beats_before = beat_edges.size();
+      tag = push_read(5'd21, 4'd0);
+      push_beat(5'd21, 16'hFFFF, data, edge_count + 8);
+      for (int b = 0; b < 2; b++) begin
+        push_beat(5'd22, 16'hFFFF, random_data(), start + 100);
+      end
+      wait_read(tag);
+      $display("parked read: read of v21 beat 0 accepted at edge %0d, answered at %0d", read_accept_edge_of_tag[tag] - start,
+               read_edge_of_tag[tag] - start);
+      if (beat_edges.size() <= beats_before || beat_edges[beats_before] <= read_accept_edge_of_tag[tag]) begin
+        model.fail($sformatf("parked read: read of v21 at edge %0d not taken before the beat of its compress",
+                             read_accept_edge_of_tag[tag] - start));
+      end
+      if (beat_edges.size() > beats_before + 1 && beat_edges[beats_before + 1] <= read_edge_of_tag[tag]) begin
+        model.fail($sformatf("parked read: read of v21 beat 0 answered at edge %0d, after the compress to v22 took a beat at edge %0d",
+                             read_edge_of_tag[tag] - start, beat_edges[beats_before + 1] - start));
+      end
+      if (read_data_of_tag[tag] !== data) begin
+        model.fail("parked read: read of v21 beat 0 returned other data than the beat of its compress");
+      end
+      wait_idle();
+      check_done_order("parked read", tags, start);
+      read_back(20, 22);
+      read_back(25, 26);
+      read_back(30, 30);
+    endtask
+
+    // a read answered 5 cycles after its acceptance with the data that an
+    // earlier read of the same beat returned
+    task automatic check_prompt_read(string label, int tag, int reference, longint start);
+      int latency;
+      wait_read(tag);
+      if (!read_edge_of_tag.exists(tag)) begin
+        model.fail($sformatf("%s: no response", label));
+        return;
+      end
+      latency = read_edge_of_tag[tag] - read_accept_edge_of_tag[tag];
+      $display("%s: accepted at edge %0d, answered after %0d cycles", label, read_accept_edge_of_tag[tag] - start, latency);
+      if (latency != 5) begin
+        model.fail($sformatf("%s accepted at edge %0d took %0d cycles, expected 5", label, read_accept_edge_of_tag[tag] - start, latency));
+      end
+      if (read_data_of_tag[tag] !== read_data_of_tag[reference]) begin
+        model.fail($sformatf("%s returned other data than the same beat read before", label));
+      end
+    endtask
+
+    // dones given in command order
+    function automatic void check_done_order(string label, int tags[$], longint start);
+      compress_command command;
+      compress_command previous;
+      previous = null;
+      foreach (tags[i]) begin
+        command = model.commands[command_at(command_accept_edge_of_tag[tags[i]])];
+        $display("%s: v%0d command at edge %0d, done at edge %0d", label, command.register_number,
+                 command.accept_edge - start, command.done_edge - start);
+        if (command.done_edge < 0) begin
+          model.fail($sformatf("%s: no done for v%0d", label, command.register_number));
+        end else if (previous != null && command.done_edge <= previous.done_edge) begin
+          model.fail($sformatf("%s: done of v%0d at edge %0d, not after the done of v%0d at edge %0d", label,
+                               command.register_number, command.done_edge - start,
+                               previous.register_number, previous.done_edge - start));
+        end
+        previous = command;
+      end
+    endfunction
+
     task automatic run_test(string name);
       case (name)
         "workload": test_workload();
@@ -1304,6 +1476,7 @@
         "credits": test_credits();
         "completion": test_completion();
         "priority": test_priority();
+        "empty_writes": test_empty_writes();
         default: model.fail($sformatf("unknown test %s", name));
       endcase
     endtask
