@@ -133,7 +133,10 @@ Each revision is delivered with the following views, which the Makefile builds f
      - the constraints, one file for each mode (func and shift)
 
 The routed databases and a pin comparison between the revisions come with them.
-The make targets `vrf_bank_group-views`, `vrf_compress-views`, `palisade_vrf-gds` and `palisade_vrf_b-gds` build them under `build/` (run r35 for the partitions and revision A); they are not committed.
+``make palisade_vrf-views`` and ``make palisade_vrf_b-views`` build every view but the GDS from the routed top, under ``build/palisade_vrf/views/`` and ``build/palisade_vrf_b/views/``, and ``make palisade_vrf-gds`` and ``make palisade_vrf_b-gds`` build the GDS.
+The Liberty models are written from the routed top with its extracted parasitics and the partitions' own models, so their arcs run through the partitions.
+The partitions' views, which the tops read, come from ``make vrf_bank_group-views`` and ``make vrf_compress-views``.
+None of these files is committed.
 
 Revision B
 ----------

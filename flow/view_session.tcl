@@ -10,6 +10,9 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $sram_lef
+foreach partition $partition_blackboxes {
+  read_lef $::env(BUILD_DIR)/$partition/$partition.lef
+}
 
 suppress_message STA 1212
 suppress_message STA 1111
@@ -21,3 +24,6 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty -corner $corner $sram_lib
+foreach partition $partition_blackboxes {
+  read_liberty -corner $corner $::env(BUILD_DIR)/$partition/${partition}_$corner.lib
+}

@@ -158,7 +158,7 @@ top_partition_lefs = $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(p
 top_partition_gds = $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(partition)/final.gds)
 
 define top_level_rules
-.PHONY: $(addprefix $(1)-,cts route finish final gds partition-views)
+.PHONY: $(addprefix $(1)-,cts route finish final gds views partition-views)
 
 $(FLOW_BUILD)/$(1)/6_cts.hash: $(FLOW_BUILD)/$(1)/5_grt.odb flow/top_cts.tcl flow/clock_leaves.tcl flow/strap.tcl $(call top_session,$(1)) flow-force
 	$$(call top_routed,$(1))
@@ -203,6 +203,30 @@ $(FLOW_BUILD)/$(1)/final_gds.hash: $(FLOW_BUILD)/$(1)/final.def flow/gds.py $(to
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final_gds.hash
 	$$(call backend_gds,$(1),$(FLOW_BUILD)/$(1)/final.def,$(FLOW_BUILD)/$(1)/final.gds,$(abspath $(top_partition_lefs)),$(top_partition_gds))
 
+# hand-off views of the routed top: Liberty with the partitions' arcs at each corner, the abstract,
+# the constraints of each mode, the netlist and the parasitics
+$(foreach corner,$(BACKEND_CORNERS),
+$(FLOW_BUILD)/$(1)/views/$(call level_base,$(1))_$(corner).lib: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef \
+		flow/views.tcl flow/view_session.tcl $(foreach partition,$(BACKEND_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition)_$(corner).lib)
+	$$(call backend_openroad,$(1),views,VIEW_CORNER=$(corner),_$(corner))
+)
+$(FLOW_BUILD)/$(1)/views/$(call level_base,$(1)).lef $(FLOW_BUILD)/$(1)/views/$(call level_base,$(1))_func.sdc: \
+		$(FLOW_BUILD)/$(1)/views/$(call level_base,$(1))_slow.lib
+
+$(FLOW_BUILD)/$(1)/views/$(call level_base,$(1))_shift.sdc: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef \
+		flow/views.tcl flow/view_session.tcl flow/constraints/$(call level_base,$(1))_shift.sdc
+	$$(call backend_openroad,$(1),views,VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=flow/constraints/$(call level_base,$(1))_shift.sdc,_shift)
+
+$(FLOW_BUILD)/$(1)/views/$(call level_base,$(1)).v: $(FLOW_BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(FLOW_BUILD)/$(1)/final.v $$@
+
+$(FLOW_BUILD)/$(1)/views/$(call level_base,$(1)).spef: $(FLOW_BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)-views: $(addprefix $(FLOW_BUILD)/$(1)/views/$(call level_base,$(1)),$(addsuffix .lib,$(addprefix _,$(BACKEND_CORNERS))) \
+	.lef _func.sdc _shift.sdc .v .spef)
 $(1)-partition-views: $(foreach partition,$(BACKEND_PARTITIONS),$(addprefix $(FLOW_BUILD)/$(partition)/,$(call partition_view_files,$(partition))))
 $(1)-cts: $(FLOW_BUILD)/$(1)/6_cts.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/7_route.odb

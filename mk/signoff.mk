@@ -1,4 +1,4 @@
-# every level from its sources to GDS, then the sign-off command and the project's own checks
+# every level from its sources to GDS and hand-off views, then the sign-off command and the project's own checks
 # The partitions go first, since the top reads their views and its levels check reads their runs. The two
 # partitions, then the two tops, are built side by side, and so are the partitions' sign-off runs, and then the tops', whose levels
 # check reads the partitions' runs. A level counts as failed unless its run ends SIGNOFF PASS.
@@ -14,6 +14,7 @@ signoff:
 	$(MAKE) -j2 vrf_bank_group-gds vrf_compress-gds
 	$(MAKE) -j2 vrf_bank_group-views vrf_compress-views
 	$(MAKE) -j2 palisade_vrf-gds palisade_vrf_b-gds
+	$(MAKE) -j2 palisade_vrf-views palisade_vrf_b-views
 	@for pair in "vrf_bank_group vrf_compress" "palisade_vrf palisade_vrf_b"; do \
 		for level in $$pair; do \
 			case $$level in palisade_vrf*) config="signoff/palisade_vrf.toml -D top=$$level";; *) config=signoff/$$level.toml;; esac; \
