@@ -1287,136 +1287,187 @@
     endtask
 
     // reads of a register whose compresses write nothing, or nothing in their
-    // first beat, while unrelated compresses are still short of beats or writing
+    // first beat, while unrelated compresses are still short of beats or
+    // writing, each case with its commands in every command queue entry
     task automatic test_empty_writes();
       int tags[$];
       int tag;
       int reference;
       int beats_before;
+      int commands;
       longint start;
       logic [511:0] data;
+      string label;
       reset_all();
+      commands = 0;
       fill(25, 26);
       fill(15, 15);
       fill(20, 21);
+      commands += 5;
 
       // a command without beats behind one that has none of its beats yet
-      reference = push_read(5'd26, 4'd12);
-      wait_idle();
-      start = edge_count + 2;
-      tags = {};
-      tags.push_back(push_command(5'd10, 5'd2, start));
-      tags.push_back(push_command(5'd26, 5'd0, start + 1));
-      tag = push_read(5'd26, 4'd12, 1'b0, start + 5);
-      for (int b = 0; b < 2; b++) begin
-        push_beat(5'd10, 16'hFFFF, random_data(), start + 200);
+      for (int entry = 0; entry < MAX_OUTSTANDING; entry++) begin
+        push_fillers(commands, entry, 1);
+        label = $sformatf("command without beats, entry %0d", entry);
+        reference = push_read(5'd26, 4'd12);
+        wait_idle();
+        start = edge_count + 2;
+        tags = {};
+        tags.push_back(push_command(5'd10, 5'd2, start));
+        tags.push_back(push_command(5'd26, 5'd0, start + 1));
+        commands += tags.size();
+        tag = push_read(5'd26, 4'd12, 1'b0, start + 5);
+        for (int b = 0; b < 2; b++) begin
+          push_beat(5'd10, 16'hFFFF, random_data(), start + 200);
+        end
+        check_prompt_read($sformatf("%s: read of v26 beat 12", label), tag, reference, start);
+        wait_idle();
+        check_done_order(label, tags, start);
       end
-      check_prompt_read("command without beats: read of v26 beat 12", tag, reference, start);
-      wait_idle();
-      check_done_order("command without beats", tags, start);
 
       // a one-beat compress whose beat has no active element, behind a dense one
-      reference = push_read(5'd25, 4'd12);
-      wait_idle();
-      start = edge_count + 2;
-      tags = {};
-      tags.push_back(push_compress(5'd11, 16, 100, start));
-      tags.push_back(push_command(5'd25, 5'd1, start + 1));
-      push_beat(5'd25, 16'h0000, random_data(), start);
-      tag = push_read(5'd25, 4'd12, 1'b0, start + 18);
-      check_prompt_read("beat without active elements: read of v25 beat 12", tag, reference, start);
-      if (beat_edges[$] >= read_accept_edge_of_tag[tag]) begin
-        model.fail($sformatf("beat without active elements: beat of v25 accepted at edge %0d, not before the read at edge %0d",
-                             beat_edges[$] - start, read_accept_edge_of_tag[tag] - start));
+      for (int entry = 0; entry < MAX_OUTSTANDING; entry++) begin
+        push_fillers(commands, entry, 1);
+        label = $sformatf("beat without active elements, entry %0d", entry);
+        reference = push_read(5'd25, 4'd12);
+        wait_idle();
+        start = edge_count + 2;
+        tags = {};
+        tags.push_back(push_compress(5'd11, 16, 100, start));
+        tags.push_back(push_command(5'd25, 5'd1, start + 1));
+        commands += tags.size();
+        push_beat(5'd25, 16'h0000, random_data(), start);
+        tag = push_read(5'd25, 4'd12, 1'b0, start + 18);
+        check_prompt_read($sformatf("%s: read of v25 beat 12", label), tag, reference, start);
+        if (beat_edges[$] >= read_accept_edge_of_tag[tag]) begin
+          model.fail($sformatf("%s: beat of v25 accepted at edge %0d, not before the read at edge %0d", label,
+                               beat_edges[$] - start, read_accept_edge_of_tag[tag] - start));
+        end
+        wait_idle();
+        check_done_order(label, tags, start);
       end
-      wait_idle();
-      check_done_order("beat without active elements", tags, start);
 
       // a source read of a register whose compress has no beats, for the
       // compress that is taking beats
-      reference = push_read(5'd15, 4'd7);
-      wait_idle();
-      start = edge_count + 2;
-      tags = {};
-      tags.push_back(push_compress(5'd6, 16, 100, start));
-      tags.push_back(push_command(5'd15, 5'd0, start + 1));
-      tags.push_back(push_command(5'd30, 5'd1, start + 2));
-      tag = push_read(5'd15, 4'd7, 1'b1, start + 19);
-      check_prompt_read("source read, command without beats: read of v15 beat 7", tag, reference, start);
-      push_beat(5'd30, random_mask(70), read_data_of_tag[tag]);
-      wait_idle();
-      check_done_order("source read, command without beats", tags, start);
+      for (int entry = 0; entry < MAX_OUTSTANDING; entry++) begin
+        push_fillers(commands, entry, 1);
+        label = $sformatf("source read, command without beats, entry %0d", entry);
+        reference = push_read(5'd15, 4'd7);
+        wait_idle();
+        start = edge_count + 2;
+        tags = {};
+        tags.push_back(push_compress(5'd6, 16, 100, start));
+        tags.push_back(push_command(5'd15, 5'd0, start + 1));
+        tags.push_back(push_command(5'd30, 5'd1, start + 2));
+        commands += tags.size();
+        tag = push_read(5'd15, 4'd7, 1'b1, start + 19);
+        check_prompt_read($sformatf("%s: read of v15 beat 7", label), tag, reference, start);
+        push_beat(5'd30, random_mask(70), read_data_of_tag[tag]);
+        wait_idle();
+        check_done_order(label, tags, start);
+      end
 
       // a read taken between the beats of a compress whose first beat has no
       // active element waits for the second beat's elements
-      start = edge_count + 2;
-      beats_before = beat_edges.size();
-      data = random_data();
-      tags = {};
-      tags.push_back(push_command(5'd20, 5'd2, start));
-      push_beat(5'd20, 16'h0000, random_data(), start);
-      push_beat(5'd20, 16'hFFFF, data, start + 30);
-      tag = push_read(5'd20, 4'd0, 1'b0, start + 5);
+      for (int entry = 0; entry < MAX_OUTSTANDING; entry++) begin
+        push_fillers(commands, entry, 0);
+        label = $sformatf("first beat without active elements, entry %0d", entry);
+        start = edge_count + 2;
+        beats_before = beat_edges.size();
+        data = random_data();
+        tags = {};
+        tags.push_back(push_command(5'd20, 5'd2, start));
+        commands += tags.size();
+        push_beat(5'd20, 16'h0000, random_data(), start);
+        push_beat(5'd20, 16'hFFFF, data, start + 30);
+        tag = push_read(5'd20, 4'd0, 1'b0, start + 5);
 
-      // the only ordinary read outstanding, so an ordinary response is its own
-      while (!read_edge_of_tag.exists(tag) && !(rd_data_valid && !rd_data_source)) begin
-        next_cycle();
-        if (edge_count - start > HANG_CYCLES) begin
-          fatal("hang: read of v20 not answered");
+        // the only ordinary read outstanding, so an ordinary response is its own
+        while (!read_edge_of_tag.exists(tag) && !(rd_data_valid && !rd_data_source)) begin
+          next_cycle();
+          if (edge_count - start > HANG_CYCLES) begin
+            fatal($sformatf("hang: %s: read of v20 not answered", label));
+          end
         end
-      end
-      if (beat_edges.size() <= beats_before || beat_edges[beats_before] >= read_accept_edge_of_tag[tag]) begin
-        model.fail($sformatf("first beat without active elements: read of v20 at edge %0d not taken after the first beat",
-                             read_accept_edge_of_tag[tag] - start));
-      end
-      if (beat_edges.size() <= beats_before + 1) begin
-        model.fail($sformatf("first beat without active elements: read of v20 beat 0 accepted at edge %0d answered at edge %0d, before the second beat was accepted",
-                             read_accept_edge_of_tag[tag] - start, edge_count - start));
-      end else begin
-        wait_read(tag);
-        $display("first beat without active elements: read of v20 beat 0 accepted at edge %0d, second beat at %0d, answered at %0d",
-                 read_accept_edge_of_tag[tag] - start, beat_edges[beats_before + 1] - start, read_edge_of_tag[tag] - start);
-        if (read_data_of_tag[tag] !== data) begin
-          model.fail("first beat without active elements: read of v20 beat 0 returned other data than the second beat");
+        if (beat_edges.size() <= beats_before || beat_edges[beats_before] >= read_accept_edge_of_tag[tag]) begin
+          model.fail($sformatf("%s: read of v20 at edge %0d not taken after the first beat", label,
+                               read_accept_edge_of_tag[tag] - start));
         end
+        if (beat_edges.size() <= beats_before + 1) begin
+          model.fail($sformatf("%s: read of v20 beat 0 accepted at edge %0d answered at edge %0d, before the second beat was accepted",
+                               label, read_accept_edge_of_tag[tag] - start, edge_count - start));
+        end else begin
+          wait_read(tag);
+          $display("%s: read of v20 beat 0 accepted at edge %0d, second beat at %0d, answered at %0d", label,
+                   read_accept_edge_of_tag[tag] - start, beat_edges[beats_before + 1] - start, read_edge_of_tag[tag] - start);
+          if (read_data_of_tag[tag] !== data) begin
+            model.fail($sformatf("%s: read of v20 beat 0 returned other data than the second beat", label));
+          end
+        end
+        wait_idle();
+        check_done_order(label, tags, start);
       end
-      wait_idle();
-      check_done_order("first beat without active elements", tags, start);
 
       // a parked read waits for the compress to its register, not for a later
       // command without beats to that register behind a compress short of beats
-      start = edge_count + 2;
-      data = random_data();
-      tags = {};
-      tags.push_back(push_command(5'd21, 5'd1, start));
-      tags.push_back(push_command(5'd22, 5'd2, start));
-      tags.push_back(push_command(5'd21, 5'd0, start));
-      wait_command_accepted(tags[2]);
-      beats_before = beat_edges.size();
-      tag = push_read(5'd21, 4'd0);
-      push_beat(5'd21, 16'hFFFF, data, edge_count + 8);
-      for (int b = 0; b < 2; b++) begin
-        push_beat(5'd22, 16'hFFFF, random_data(), start + 100);
+      for (int entry = 0; entry < MAX_OUTSTANDING; entry++) begin
+        push_fillers(commands, entry, 2);
+        label = $sformatf("parked read, entry %0d", entry);
+        start = edge_count + 2;
+        data = random_data();
+        tags = {};
+        tags.push_back(push_command(5'd21, 5'd1, start));
+        tags.push_back(push_command(5'd22, 5'd2, start));
+        tags.push_back(push_command(5'd21, 5'd0, start));
+        commands += tags.size();
+        wait_command_accepted(tags[2]);
+        beats_before = beat_edges.size();
+        tag = push_read(5'd21, 4'd0);
+        push_beat(5'd21, 16'hFFFF, data, edge_count + 8);
+        for (int b = 0; b < 2; b++) begin
+          push_beat(5'd22, 16'hFFFF, random_data(), start + 100);
+        end
+        wait_read(tag);
+        $display("%s: read of v21 beat 0 accepted at edge %0d, answered at %0d", label,
+                 read_accept_edge_of_tag[tag] - start, read_edge_of_tag[tag] - start);
+        if (beat_edges.size() <= beats_before || beat_edges[beats_before] <= read_accept_edge_of_tag[tag]) begin
+          model.fail($sformatf("%s: read of v21 at edge %0d not taken before the beat of its compress", label,
+                               read_accept_edge_of_tag[tag] - start));
+        end
+        if (beat_edges.size() > beats_before + 1 && beat_edges[beats_before + 1] <= read_edge_of_tag[tag]) begin
+          model.fail($sformatf("%s: read of v21 beat 0 answered at edge %0d, after the compress to v22 took a beat at edge %0d",
+                               label, read_edge_of_tag[tag] - start, beat_edges[beats_before + 1] - start));
+        end
+        if (read_data_of_tag[tag] !== data) begin
+          model.fail($sformatf("%s: read of v21 beat 0 returned other data than the beat of its compress", label));
+        end
+        wait_idle();
+        check_done_order(label, tags, start);
       end
-      wait_read(tag);
-      $display("parked read: read of v21 beat 0 accepted at edge %0d, answered at %0d", read_accept_edge_of_tag[tag] - start,
-               read_edge_of_tag[tag] - start);
-      if (beat_edges.size() <= beats_before || beat_edges[beats_before] <= read_accept_edge_of_tag[tag]) begin
-        model.fail($sformatf("parked read: read of v21 at edge %0d not taken before the beat of its compress",
-                             read_accept_edge_of_tag[tag] - start));
-      end
-      if (beat_edges.size() > beats_before + 1 && beat_edges[beats_before + 1] <= read_edge_of_tag[tag]) begin
-        model.fail($sformatf("parked read: read of v21 beat 0 answered at edge %0d, after the compress to v22 took a beat at edge %0d",
-                             read_edge_of_tag[tag] - start, beat_edges[beats_before + 1] - start));
-      end
-      if (read_data_of_tag[tag] !== data) begin
-        model.fail("parked read: read of v21 beat 0 returned other data than the beat of its compress");
-      end
-      wait_idle();
-      check_done_order("parked read", tags, start);
       read_back(20, 22);
       read_back(25, 26);
       read_back(30, 30);
+    endtask
+
+    // one to four one-beat compresses to v3, so that the command pushed next
+    // but offset goes to the given queue entry
+    // Entries are taken in acceptance order from reset, and every command that
+    // the test pushes is accepted, so the entry follows from the count.
+    task automatic push_fillers(inout int commands, input int entry, input int offset);
+      int fillers;
+      fillers = ((entry - offset - commands) % MAX_OUTSTANDING + MAX_OUTSTANDING) % MAX_OUTSTANDING;
+      if (fillers == 0) begin
+        fillers = MAX_OUTSTANDING;
+      end
+      for (int f = 0; f < fillers; f++) begin
+        void'(push_compress(5'd3, 1, 100));
+      end
+      commands += fillers;
+      wait_idle();
+      if (model.commands.size() != commands) begin
+        model.fail($sformatf("entry %0d: %0d commands accepted since reset, %0d pushed", entry,
+                             model.commands.size(), commands));
+      end
     endtask
 
     // a read answered 5 cycles after its acceptance with the data that an
