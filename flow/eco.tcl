@@ -291,15 +291,16 @@ if {[info exists route_allow_overflow] && $route_allow_overflow} {
 }
 
 # extraction of the routed database, read for both corners
-set process_defined 0
+# The database is extracted as written, in a session of its own, since extract_parasitics takes the
+# detailed router's patch wires off the database that it reads, and a round that extracted in this
+# session and then wrote its database left thousands of min-area violations (runs r43 and r44).
 proc extract_to {spef} {
-  global platform_dir process_defined
-  if {!$process_defined} {
-    define_process_corner -ext_model_index 0 X
-    set process_defined 1
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  global platform_dir
+  set database [file rootname $spef]_extract.odb
+  write_db $database
+  exec env EXTRACT_DATABASE=$database EXTRACT_SPEF=$spef EXTRACT_RULES=$platform_dir/rcx_patterns.rules \
+    openroad -exit -no_init -no_splash $::env(FLOW_DIR)/extract.tcl >& [file rootname $spef]_extract.log
+  file delete $database
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -510,6 +511,14 @@ if {[dict size $slow_leaves]} {
       # move a fixed cell
       $driver setPlacementStatus PLACED
       $driver setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+      # the tree builder's dummy loads on the net go with it, or their wire stays behind
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [dummy_load $load]} {
+          $load setPlacementStatus PLACED
+          $load setLocation [expr {$x - [[$load getMaster] getWidth] / 2}] [expr {$y - $height / 2}]
+        }
+      }
       puts [format "clock leaf %s: %s (%s) moved %.1f um beside its %d loads, worst pin %s at %.1f ps at TT by the estimate" \
         $net_name $driver_name $master $distance [llength $xs] $pin_name $estimate]
       incr clock_leaves_fixed
@@ -531,9 +540,6 @@ if {[dict size $slow_leaves]} {
     lassign [route_round $clock_before {} clock] markers antenna_nets clock_added clock_rerouted
     set marker_report $eco_dir/clock_route_drc.rpt
     incr rerouted $clock_rerouted
-    # This extraction takes the router's patch wires off the database (see the hold buffers below),
-    # so a level whose round moves clock leaves ends with none; no level's round has moved one since
-    # run r37.
     extract_to $eco_dir/clock.spef
     puts [format "clock leaves with a pin over %.1f ps at TT by the estimate after the round: %d" $clock_slew_limit \
       [dict size [slow_clock_leaves]]]
@@ -937,7 +943,6 @@ if {$resize_cells} {
     lassign [route_round $resize_before {} slew] markers antenna_nets resize_added resize_rerouted
     set marker_report $eco_dir/slew_route_drc.rpt
     incr rerouted $resize_rerouted
-    # As after the clock leaves, this extraction takes the router's patch wires off the database.
     extract_to $eco_dir/slew.spef
   } elseif {$near > 0} {
     # nothing was resized: the incremental route opened above is closed again with nothing to do
@@ -1130,11 +1135,6 @@ if {$hold_only} {
     set marker_report $eco_dir/hold_route_drc.rpt
     incr added $hold_added
     incr rerouted $hold_rerouted
-    # No extraction follows here: extract_parasitics takes the detailed router's patch wires off the
-    # database, and revision A's round of run r43 that extracted at this point wrote a final database
-    # whose sign-off routing check read 7,236 M2 min-area and 1,455 M3 corner-spacing violations
-    # across the die, with the note that no wire had a patch. The final extraction, after the
-    # database is written, gives the round's figures.
     puts "after the hold buffers: figures at the final extraction"
   }
 } elseif {!$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {

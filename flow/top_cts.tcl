@@ -312,6 +312,70 @@ proc detour_buffer {master net x name} {
   lappend detour_insts $buffer
   return $out
 }
+
+# leaf buffers in another channel than their flops
+# The tree builder can place a leaf buffer in one bank channel and all its flops in another, above
+# the bank row, and the detours below move only buffers. On run r44 four leaves of the command
+# queue's entry clocks stood in the east channel, about 90 um across a bank group from their flops
+# in the middle channel, with clock-pin slews up to 319 ps at TT by the ECO round's estimate. The
+# ECO round's move of them came after hold repair had counted those flops 150 ps late, and left hold
+# misses of up to 88 ps. Such a buffer goes to the foot of its flops' channel, from where the
+# centring below takes it up beside them, and the tree builder's dummy loads on its net go to the
+# flops' median.
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set dummies {}
+  set channels {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[dummy_load $inst]} {
+      lappend dummies $inst
+      continue
+    }
+    lassign [iterm_centre $iterm] x y
+    if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] \
+        || $y <= $detour_height} {
+      set channels {}
+      break
+    }
+    dict set channels [channel_of $x] 1
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "" || [dict size $channels] != 1 || ![regexp {^BUF} [[$driver getMaster] getName]]
+      || [$driver isDoNotTouch]} {
+    continue
+  }
+  set channel [lindex [dict keys $channels] 0]
+  lassign [iterm_centre [$driver findITerm A]] driver_x driver_y
+  if {$driver_y <= $detour_height || [channel_of $driver_x] == $channel} {
+    continue
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr {[channel_centre $channel] - [$master getWidth] / 2}] $detour_y
+  $driver setPlacementStatus PLACED
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  foreach dummy $dummies {
+    set master [$dummy getMaster]
+    $dummy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $dummy setPlacementStatus PLACED
+  }
+  puts "leaf [$net getName]: [$driver getName] to the foot of channel $channel, [llength $xs] flops"
+  incr leaf_moves
+}
+puts "leaf buffers taken to their flops' channel: $leaf_moves"
+
 set detour_insts {}
 set detours 0
 set detour_buffers 0

@@ -11,8 +11,9 @@ The routed compress partition (r32), the routed top with its partitions' layouts
 
 ## Targets and results
 
-The RTL is frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on.
-The bench figures come from `make bench` on the frozen RTL, and `make bench-depth DEPTH=8` gives the same.
+The RTL was frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on. Commit bd2e2dd changed the top's RTL once since: a command that writes nothing (zero beats, or no active element in any of its beats) no longer holds reads of its register behind earlier compresses to other registers. The partitions' RTL is unchanged.
+The bench figures come from `make bench` at the head of this repository, and `make bench-depth DEPTH=8` gives the same.
+**The tops at the head of this repository are not yet signed off.** Their layout on the changed RTL is being built again (run r44); the top figures below come from r43, on the RTL before commit bd2e2dd.
 The layout figures come from the runs recorded in `runs/`, all on the frozen RTL. In r35 every level was built again from a clean checkout by make: the partitions with the flow of commit 99d3775 and the GDS stream of 83d3d01, which gave their recorded figures again, and the top with the flow of 2ec47e2 on the partitions' new views; all three whole `signoff` runs of r35 pass. Revision B (`palisade_vrf_b`) was built with the flow of 2ec47e2 in r36 and misses sign-off on three slew pins. In r37 every level was built again on a new machine: both partitions came out byte for byte as signed off and pass their whole runs again, and the ECO round gained the clock-leaf and slew steps meant for revision B's misses (commits dd7d51b to 25aa8cd), whose detailed routes stalled at both tops, so that the tops keep them off; with them off, revision A came out of the flow of f52a857 with r35's figures and passes its whole run again on the new machine (r37).
 In r38 and r39 the top's tree, route and ECO settings changed for revision B's misses (commits f9abccc and e1b4b86), and in r39 both tops were built with the flow of e1b4b86 and run through `signoff`: revision B then meets its slew limits but misses hold, port skew and VDD drop, and revision A misses hold and port skew where its build with the flow of f52a857 passed (r35, r37). In r40 the tops' ECO round gained Vt swaps of clock buffers for port skew (commits 4d917b9 and 021564f), and both tops, rebuilt from r39's finish databases with the flow of 021564f, pass port skew and miss hold by 4.7 and 4.6 ps; revision B still misses its VDD drop. In r41 every level was built again from an empty build folder on a new machine, the partitions by `make partitions-backend` and everything else by `make signoff`: both partitions came out byte for byte as signed off and pass their whole runs, and both tops, with the clock buffers moved beside the supply straps before routing, more hold margin at late registers and the ECO round's hold step by clock Vt (commits d75cf25 to 321b201), pass their whole runs (`runs/r41_rebuild_straps_and_hold.rst`). In r43 `make signoff` ran from an empty build folder in a fresh clone (commit 8581e02): both partitions came out byte for byte as before and pass, revision B passes, and revision A failed on input hold (-7.2 ps) and one router short; with hold buffers in revision A's ECO round and no extraction after that round's route (commits 7116ed1 and 3744156), the same build passes at all four levels (`runs/r43_make_signoff_from_empty.rst`). The `palisade_vrf` column below gives r43's figures, from the flow of 3744156, which is the flow at the head of this repository.
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
