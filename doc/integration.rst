@@ -14,11 +14,40 @@ Every rising edge of ``aclk`` must coincide with a rising edge of ``clk``, on ev
 The two clocks enter on separate pins on the west edge, and the block has no divider or clock mux of its own.
 
 The paths between the two domains are synchronous and timed, so the chip must hold the skew between the ``clk`` and ``aclk`` pins within 25 ps, in either direction and at every corner.
-This limit is provisional and may change when the block's constraints are closed.
 It is added to the uncertainty of the paths between the two clocks.
 
 In scan shift both clocks run at 10 ns (100 MHz) with coincident rising edges, and ``aclk`` must toggle, because chain 15 is on it.
-The clock insertion delay of each pin has not yet been measured, and the Liberty models give it.
+The insertion delay of each clock pin, from the pin to the mean arrival at the block's registers, was measured by the routed tops' sign-off runs (run r44), in ps.
+The Liberty models also carry a clock-tree path arc for each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - A
+     - 497
+     - 372
+     - 301
+   * - ``clk``
+     - B
+     - 452
+     - 338
+     - 274
+   * - ``aclk``
+     - A
+     - 517
+     - 398
+     - 327
+   * - ``aclk``
+     - B
+     - 483
+     - 371
+     - 306
 
 Resets
 ------
@@ -107,7 +136,7 @@ Power
 The supply pins (``VDD``, ``VSS``) are the block's M7 straps, which run across the die.
 The block uses M1 to M7, and the chip connects to the M7 straps from M8 and may route over the block on M8 and above only.
 The static drop inside the block is at most 2% of the supply, counted from the M7 pins, and the chip's own drop to those pins comes on top.
-The sixteen SRAMs are counted at 5 mW each, and the block's power has not yet been measured.
+The routed tops' sign-off runs (run r44) read the block's power at TT, with the activity of the testbench's sustained workload, at 139.7 mW for revision A and 139.6 mW for revision B. Of that, 134.5 mW are the partitions', whose sixteen SRAMs are counted at 5 mW each from a typical-only model, so these figures are estimates.
 
 Hand-off
 --------

@@ -456,7 +456,37 @@ if {![info exists eco_clock_leaves] || $eco_clock_leaves} {
   set slow_leaves [slow_clock_leaves]
 }
 puts [format "clock leaves with a pin over %.1f ps at TT by the estimate: %d" $clock_slew_limit [dict size $slow_leaves]]
-if {[dict size $slow_leaves]} {
+
+# clock buffers with a slow input
+# A leaf buffer that the tree stage takes to its flops' channel is fed round a bank group, and on
+# revision B of run r44 such an input read 343 ps at SS in sign-off, whose limit is 320 ps. The net's
+# driver gets the next larger drive, in the same round as the leaves.
+set clock_input_slew_limit [expr {[info exists eco_clock_input_slew_ps] ? $eco_clock_input_slew_ps : 290.0}]
+set slow_inputs [dict create]
+if {![info exists eco_clock_leaves] || $eco_clock_leaves} {
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew <= $clock_input_slew_limit} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set slow_inputs [[$iterm getInst] getName] [list [$inst getName] $slew]
+      }
+    }
+  }
+}
+puts [format "clock buffer inputs over %.1f ps: %d nets" $clock_input_slew_limit [dict size $slow_inputs]]
+
+if {[dict size $slow_leaves] || [dict size $slow_inputs]} {
   set block_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -534,6 +564,19 @@ if {[dict size $slow_leaves]} {
         $net_name $driver_name $master $larger $pin_name $estimate]
       incr clock_leaves_fixed
     }
+  }
+  dict for {driver_name slow} $slow_inputs {
+    lassign $slow input_name slew
+    set driver [$block findInst $driver_name]
+    set master [[$driver getMaster] getName]
+    set larger [larger_drive $master]
+    if {$larger eq "" || [get_lib_cells -quiet */$larger] eq ""} {
+      puts [format "clock buffer %s: its driver %s (%s) has no larger drive; %.1f ps stays" $input_name $driver_name $master $slew]
+      continue
+    }
+    replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$larger] 0]
+    puts [format "clock buffer %s at %.1f ps: its driver %s from %s to %s" $input_name $slew $driver_name $master $larger]
+    incr clock_leaves_fixed
   }
   if {$clock_leaves_fixed} {
     legalise_changed $clock_before

@@ -148,3 +148,10 @@ r43,palisade_vrf,final (flow of 8581e02; marker round),15.4,0.0,-17.3,,1,,21811,
 r43,palisade_vrf,final (flow of 3744156; 137 hold buffers),15.4,0.0,3.4,,0,,21948,,0.5
 r43,palisade_vrf_b,8_finish (flow of 8581e02),-22.1,-38.4,-15.4,,0,,22011,,0.0
 r43,palisade_vrf_b,final (flow of 8581e02 and of 3744156),12.4,0.0,-0.5,,0,,22011,,0.5
+r44,palisade_vrf_b,8_finish (first pass; flow of 29f327a),9.6,0.0,-6.3,,0,,20398,95.6,0.0
+r44,palisade_vrf_b,final (first pass; sign-off fails hold -9.0 ps, 7272 M2 min-area violations, clock slew 81.8 ps),32.5,0.0,-19.0,,0,,20398,95.6,0.1
+r44,palisade_vrf,8_finish (tree stage of 0d9fb29),-13.5,-19.9,-46.5,,0,,20156,95.6,0.0
+r44,palisade_vrf,final (408 ECO hold buffers),3.7,0.0,-0.7,,0,,20592,95.6,0.1
+r44,palisade_vrf,sign-off (fails data slew on 3 clock-buffer inputs and setup),-0.04,,0.7,,0,3050.2,20592,,0.1
+r44,palisade_vrf_b,final (tree stage of 0d9fb29),5.8,0.0,-8.3,,0,,20290,95.6,0.0
+r44,palisade_vrf_b,sign-off (fails data slew on 1 clock-buffer input and record),5.8,,4.7,,0,3017.9,20290,,0.0

@@ -6,19 +6,19 @@ palisade_vrf,bench_workload_cycles,703
 palisade_vrf,bench_workload_end_ns,1573
 palisade_vrf,bench_workload_start_ns,694
 palisade_vrf,bench_write_latency_cycles,9
-palisade_vrf,cell_area_um2,3109.37
+palisade_vrf,cell_area_um2,3050.24
 palisade_vrf,core_area_um2,59441.1
 palisade_vrf,die_area_um2,64165.5
 palisade_vrf,excepted_endpoints,8
 palisade_vrf,exceptions,6
-palisade_vrf,hold_slack_ns,0.003442
+palisade_vrf,hold_slack_ns,0.000661
 palisade_vrf,max_delays_ns,1.25
 palisade_vrf,period_ns,1.25
-palisade_vrf,power_mw,139.628
-palisade_vrf,setup_slack_ns,0.015441
-palisade_vrf,synth_cells,13898
-palisade_vrf,timed_endpoints,18442
-palisade_vrf,wire_length_um,236097
+palisade_vrf,power_mw,139.651
+palisade_vrf,setup_slack_ns,-4.1e-05
+palisade_vrf,synth_cells,13384
+palisade_vrf,timed_endpoints,18462
+palisade_vrf,wire_length_um,239645
 palisade_vrf_b,bench_dense_compress_cycles,39
 palisade_vrf_b,bench_dense_stream_cycles_per_done,32
 palisade_vrf_b,bench_read_latency_cycles,5

@@ -36,6 +36,9 @@ set eco_clock_leaves 1
 # and ended at +3.4 ps in the flow with setup unchanged at +15.4 ps. The tops' rounds therefore place
 # hold buffers alone while hold fails after the swaps.
 set eco_new_cells hold
+# On run r44 the round's repair reached +0.3 ps with its 240th buffer (1% of the cells) and then
+# stopped on RSZ-0060, the limit, which fails the stage.
+set eco_hold_buffer_percent 2
 
 # port skew
 # Port registers beyond 42.5 ps of the mean clock arrival (the limit of 62.5 ps less 20) get Vt swaps
