@@ -229,7 +229,7 @@ Findings
      - The last beat of compress C5 to v3 has been accepted, but its command is held because the command queue is full.
        A source read of v3 for the next compress is accepted, finds no command for v3 in the queue, issues at once and misses C5's writes.
      - serious
-     - The datapath presents the source reads of a compress only after both the command and the last beat of the previous compress have been accepted (interface, Ordering).
+     - The datapath presents the source reads of a compress only within the window given in Palisade-VRF interface, Ordering, which opens once both the command and the last beat of the previous compress have been accepted.
      - rule, not testable at the ports, and ``source_reads+overlap`` presents its source reads that way
      - rule
    * - R24

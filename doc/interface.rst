@@ -179,6 +179,7 @@ Ordering
 A compress is ordered at the edge that accepts its command.
 An ordinary read sees the result of every compress ordered before it or at the same edge, and of none ordered after it.
 It waits until the last element of each such compress to its register has been written.
+A read of a register whose compress ordered before it has no active element in any of its beats is answered no earlier than 6 cycles after that compress's last beat is accepted, and later while beats accepted before that beat wait at the ingress for credit.
 A held done never delays a read.
 ``cmd_ready`` falls at every edge that accepts a read and stays low while any accepted read has not issued, so no compress can be ordered between a read and its issue.
 A steady stream of reads therefore keeps commands out.

@@ -75,7 +75,7 @@ The measured figures are those of ``make bench`` at commit c79802f, with ``WRITE
      - From the pipeline
      - Measured
      - Limit
-   * - write latency, from the edge that accepts the beat of a one-beat compress to ``done_valid``
+   * - write latency, from the edge that accepts the beat of a one-beat compress with an active element to ``done_valid``
      - 9 cycles
      - 9 cycles
      - 10 cycles
@@ -261,8 +261,7 @@ Read issue.
 A request register takes each accepted read at the accepting edge.
 An ordinary read that must wait moves to a parking register when that is free, and the request register can then take another read.
 A waiting ordinary read in the parking register is issued first.
-An ordinary read waits while any unwritten command in the queue has its register.
-A source read waits while any unwritten filled command has its register.
+When each kind of read may issue is given in `Ordering`_.
 The read port also keeps the register ``reads_issued``, set when neither the request register nor the parking register will hold a read after the edge, and ``cmd_ready`` is the AND of it with the command queue's own ready register.
 The register is placed with the command logic at the east edge, beside the ``cmd_ready`` pin, so the wire across the die ends at a register rather than at the pin.
 An issued read is loaded into the issue register, which drives ``rd_issue``, ``rd_row`` and ``rd_half`` to all four bank groups, at edge 1 for a read that does not wait.
@@ -383,7 +382,7 @@ Source reads.
 A source read waits only for unwritten filled commands that are not empty.
 It does not wait for the compress that is taking beats, so a compress can fetch its own source, and an in-place compress its own destination.
 A source read passes an ordinary read that waits in the parking register, source reads issue in order among themselves, and ``rd_data_source`` marks their responses.
-The datapath presents the source reads of a compress only after both the command and the last beat of the previous compress have been accepted.
+The datapath presents the source reads of a compress only within the window given in Palisade-VRF interface, Ordering.
 Every command whose result a source read needs is then in the queue and filled, so the read waits for it.
 
 Read priority.

@@ -50,9 +50,8 @@ Open, most important first:
 4. A detailed route of the ECO round that restarts after DRT-1231 routes the whole die again, which is why revision B's round places no hold buffers. The round's extraction now runs in a session of its own, so its steps no longer lose the router's patch wires.
 5. The clock spine's routing layer (M4 against the estimate's M6) is not yet fixed in the tree stage or the route stage.
 6. The partitions' timing views carry no slew limit on their input pins; the top's route stage sets one on the whole design in their place.
-7. A read of a register whose only earlier compress has beats without any active element waits until that compress's last beat leaves the ingress skid buffer, a few cycles more when the compress partition holds `beat_ready` low; the interface gives no bound for that case.
-8. Mutants that the sign-off command's runs leave alive, within its bars. At the tops, the clock of one bank write-queue entry's clock gate inverted: equivalent by reasoning and in simulation, since the credits never let a full queue take a push in the cycle of a pop, but the command's proof does not reach across the partitions. At the bank group, three with no better test yet: an SRAM's enable stuck at 1, and the push stuck at 1 in the clock-gate enables of two write-queue entries.
-9. `signoff/pending` also keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
+7. Mutants that the sign-off command's runs leave alive, within its bars. At the tops, the clock of one bank write-queue entry's clock gate inverted: equivalent by reasoning and in simulation, since the credits never let a full queue take a push in the cycle of a pop, but the command's proof does not reach across the partitions. At the bank group, three with no better test yet: an SRAM's enable stuck at 1, and the push stuck at 1 in the clock-gate enables of two write-queue entries.
+8. `signoff/pending` also keeps the bank group's SRAM halos in the floorplan check and the locked cell limits, which are twice the requirements' estimates.
 
 The serious findings R1 to R11 of the design review (doc/design_review.rst) are covered by named bench runs, Murphi models or flow runs: R1 to R10 pass, and R11 passes at the centre line. R36, the crossbar's wiring inside each half, passes with the chained crossbar, which routes with no router marker (r22).
 The misses that are allowed to land stand in `signoff/pending` with their figures.
