@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset_clk",
+      "+test=reset_clk+write_reset",
       "+test=reset_axi",
       "+test=read_phases",
       "+test=back_to_back",

@@ -5,7 +5,7 @@ BENCH_INCLUDES := tb/vrf_tb_tests.sv
 BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 1.25
-BENCH_RUNS := workload latency reset_clk reset_axi read_phases back_to_back sparse \
+BENCH_RUNS := workload latency reset_clk+write_reset reset_axi read_phases back_to_back sparse \
 	done_backpressure misuse+counters source_reads+overlap+empty_writes cases credits+completion+priority
 VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal \
 	--x-initial unique --x-assign unique

@@ -153,6 +153,58 @@
       axi_check_all();
     endtask
 
+    // clk-domain reset at the SRAM write edge
+    // a dense one-beat compress taken at edge 0 on an idle unit is read by every bank at
+    // edge 6 and written at edge 7. a pin change after edge a reaches the bank groups'
+    // reset register at a + 3, and no SRAM access takes place from edge a + 4 on, so the
+    // elements are lost for a of 2 and 3 and written for a of 4.
+    task automatic test_write_reset();
+      logic [511:0] old_data;
+      logic [511:0] new_data;
+      logic [511:0] expected;
+      longint start;
+      int tag;
+      reset_all();
+      fill(5, 5);
+      for (int offset = 2; offset <= 4; offset++) begin
+        for (int s = 0; s < LANES; s++) begin
+          old_data[32*s +: 32] = model.written.value[5][s];
+        end
+        new_data = random_data();
+        start = edge_count + 2;
+        tag = push_command(5'd5, 5'd1, start);
+        push_beat(5'd5, 16'hFFFF, new_data, start);
+        while (edge_count < start + offset) begin
+          next_cycle();
+        end
+        if (!command_accept_edge_of_tag.exists(tag) || command_accept_edge_of_tag[tag] != start
+            || beat_edges.size() == 0 || beat_edges[$] != start) begin
+          fatal($sformatf("write reset, pin change after edge %0d: command and beat not both taken at edge 0", offset));
+        end
+        assert_resets(1'b1, 1'b0);
+        wait_cycles(6);
+        release_resets(1'b1, 1'b0);
+        wait_cycles(8);
+
+        // the model takes old or new for a write cut by a reset, and here only one is right
+        expected = offset < 4 ? old_data : new_data;
+        for (int s = 0; s < LANES; s++) begin
+          model.written.write(5, s, expected[32*s +: 32]);
+          model.paired.write(5, s, expected[32*s +: 32]);
+        end
+        tag = push_read(5'd5, 4'd0);
+        wait_read(tag);
+        for (int s = 0; s < LANES; s++) begin
+          if (read_data_of_tag[tag][32*s +: 32] !== expected[32*s +: 32]) begin
+            model.fail($sformatf("write reset, pin change after edge %0d: bank %0d holds %08h, expected the %s value %08h",
+                                 offset, s, read_data_of_tag[tag][32*s +: 32], offset < 4 ? "old" : "new",
+                                 expected[32*s +: 32]));
+          end
+        end
+      end
+      read_back(5, 5);
+    endtask
+
     // R7 aclk-domain reset alone in mid-traffic; compresses keep running
     task automatic test_reset_axi();
       axi_item_t item;
@@ -1514,6 +1566,7 @@
         "workload": test_workload();
         "latency": test_latency();
         "reset_clk": test_reset_clk();
+        "write_reset": test_write_reset();
         "reset_axi": test_reset_axi();
         "read_phases": test_read_phases();
         "back_to_back": test_back_to_back();
