@@ -23,8 +23,8 @@ The bench runs are those of ``make bench``, each a run of the top bench ``tb/pal
      - a dense compress on an idle unit, a stream of dense compresses, and a steady mix of compresses and reads
    * - ``latency``
      - one-beat compresses and reads, each alone
-   * - ``reset_clk``, ``reset_axi``
-     - each reset alone in mid-traffic with every valid held high, and an access at the first edge allowed after release
+   * - ``reset_clk+write_reset``, ``reset_axi``
+     - each reset alone in mid-traffic with every valid held high, and an access at the first edge allowed after release, and the clk reset asserted so that it reaches the bank groups at the read edge, the write edge and the edge after the write of an RMW on an idle unit
    * - ``read_phases``
      - reads at every phase of an RMW, and a read followed by a compress to its register
    * - ``back_to_back``
@@ -35,8 +35,8 @@ The bench runs are those of ``make bench``, each a run of the top bench ``tb/pal
      - ``done_ready`` held low while reads of written registers return
    * - ``misuse+counters``
      - the misuse cases of the interface, every AXI4-Lite register and counter, the enables and the read priority
-   * - ``source_reads+overlap``
-     - source reads, in-place compresses, and one-element compresses to bank 0 overlapping a dense compress
+   * - ``source_reads+overlap+empty_writes``
+     - source reads, in-place compresses, one-element compresses to bank 0 overlapping a dense compress, and reads behind compresses that write nothing, with the empty command in each command-queue entry
    * - ``cases``
      - the scripted cases in ``tests/cases/`` that ``tests/cases/index.txt`` lists
    * - ``credits+completion+priority``
@@ -102,7 +102,7 @@ Findings
        When C1 completes, the read returns ten slots written by C2 and six by C1.
      - serious
      - A read sees every compress ordered before it and none after, and ``cmd_ready`` stays low until every accepted read has issued (interface, Ordering).
-     - ``read_phases``, ``source_reads+overlap``, ``cases`` (``r5_read_then_compress.case``), with the origin of every slot checked
+     - ``read_phases``, ``source_reads+overlap+empty_writes``, ``cases`` (``r5_read_then_compress.case``), with the origin of every slot checked
      - passing
    * - R6
      - The top's skid buffer fed a compress input register that had no room for a beat during a replay.
@@ -116,7 +116,7 @@ Findings
        ``rst_n`` falls 0.3 ns after an edge with ``in_valid`` and ``in_ready`` high, the next edge counts the beat as accepted outside while the skid buffer is cleared, and the AXI4-Lite readies behave alike after ``aresetn``.
      - serious
      - Every ready and valid output is the AND of its register and its domain's synchroniser output (plan, Resets).
-     - ``reset_clk``, ``reset_axi``, and the reset in ``source_reads+overlap``
+     - ``reset_clk+write_reset``, ``reset_axi``, and the reset in ``source_reads+overlap+empty_writes``
      - passing
    * - R8
      - A read of a register waited for the done of the compress to it.
@@ -177,14 +177,14 @@ Findings
        The writes of v13 in banks 1 to 15 are counted against the one-element compresses still queued in bank 0, which are reported done, and whose reads are released, before their elements are written.
      - serious
      - Completion is tracked for each bank, against grant counts stored with each command at its retire (plan, Top, Completion).
-     - ``source_reads+overlap``, ``cases`` (``completion_global_count.case``), and ``make model``
+     - ``source_reads+overlap+empty_writes``, ``cases`` (``completion_global_count.case``), and ``make model``
      - passing
    * - R17
      - The reset synchroniser's output was asserted asynchronously.
        It then falls at any point in the cycle, reaches the registers that use it synchronously inside their setup and hold window, and drops the ready pins inside the 440 ps that the datapath takes of the cycle, where no budget covers it.
      - serious
      - Assertion is synchronised as well as release, by two flops without asynchronous clear, so the output changes only at a clock edge and is timed (plan, Resets).
-     - ``reset_clk``, ``reset_axi``, and the crossings check of ``signoff``
+     - ``reset_clk+write_reset``, ``reset_axi``, and the crossings check of ``signoff``
      - partly: the bench runs pass, and the crossings check needs a routed database
    * - R18
      - The datapath fetches a compress's source through the read port.
@@ -193,7 +193,7 @@ Findings
      - serious
      - Source reads (``rd_source``, ``rd_data_source``) wait only for compresses whose beats have all been accepted, and a parking register lets them pass a waiting ordinary read (interface, Read port and Ordering).
        This adds two ports to the architecture plan's port list.
-     - ``source_reads+overlap``
+     - ``source_reads+overlap+empty_writes``
      - passing
    * - R19
      - The top's drop analysis loaded its grid with the top's own cells only, although its M7 straps feed every partition (the sixteen SRAMs alone are counted at 80 mW), so the top's drop could pass at a fraction of its real value.
@@ -230,7 +230,7 @@ Findings
        A source read of v3 for the next compress is accepted, finds no command for v3 in the queue, issues at once and misses C5's writes.
      - serious
      - The datapath presents the source reads of a compress only within the window given in Palisade-VRF interface, Ordering, which opens once both the command and the last beat of the previous compress have been accepted.
-     - rule, not testable at the ports, and ``source_reads+overlap`` presents its source reads that way
+     - rule, not testable at the ports, and ``source_reads+overlap+empty_writes`` presents its source reads that way
      - rule
    * - R24
      - Completion tested each bank's write count for equality with the stored grant count.
@@ -238,7 +238,7 @@ Findings
        While v3 waits for its second element in bank 0, bank 1 writes the element of v2 as well, its count passes the count stored for v3, and v3 is never written.
      - serious
      - A bank has caught up when its write count minus the stored grant count, taken modulo 256, is below 128 (plan, Top, Completion).
-     - ``cases`` (``completion_global_count.case``), ``back_to_back``, ``source_reads+overlap``
+     - ``cases`` (``completion_global_count.case``), ``back_to_back``, ``source_reads+overlap+empty_writes``
      - passing
    * - R25
      - The plan could be read as writing an RMW from a merged-row register at the second edge after its read, which gives each element three port edges.
@@ -259,7 +259,7 @@ Findings
      - The reset text placed the first transfer after release one edge early and gave no reset value for the ready registers, so a bench written from it expected a transfer that the block cannot take.
      - minor
      - The ready registers reset to 0 and rise at the first edge after the synchroniser releases, so the first transfer completes at the second edge after release (interface, Clocks and resets, and plan, Resets).
-     - ``reset_clk``, ``reset_axi``
+     - ``reset_clk+write_reset``, ``reset_axi``
      - passing
    * - R28
      - The plan did not say where the empty beat of a zero-beat command goes.
@@ -292,7 +292,7 @@ Findings
      - A register with a reset value behind a clock gate whose enable stays low during reset keeps its old value through the reset.
      - minor
      - Such a register has the reset in its gate's enable (plan, Resets).
-     - ``make sim-x``, ``reset_clk``
+     - ``make sim-x``, ``reset_clk+write_reset``
      - passing
    * - R33
      - Nothing tied the partitions' clock insertion delays together, so the two ends of a partition boundary could see different clock arrivals, which the 310 ps budget on either side does not allow for.
