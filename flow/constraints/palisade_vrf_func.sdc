@@ -47,7 +47,9 @@ if {[info exists ::late_register_hold_margin_ps] && [info exists ::clock_tree_bu
       }
     }
   }
+  # A pin's own uncertainty replaces its clock's for both checks, so setup is given again.
   if {[llength $late_registers]} {
+    set_clock_uncertainty -setup 40 $late_registers
     set_clock_uncertainty -hold [expr {10 + $::late_register_hold_margin_ps}] $late_registers
   }
   puts "registers given more hold margin, clocked over $::late_register_after_ps ps after the mean: [llength $late_registers]"
