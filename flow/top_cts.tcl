@@ -322,7 +322,15 @@ proc detour_buffer {master net x name} {
 # misses of up to 88 ps. Such a buffer goes to the foot of its flops' channel, from where the
 # centring below takes it up beside them, and the tree builder's dummy loads on its net go to the
 # flops' median.
+# The buffer's input net then still ran from its driver in the other channel down to the foot, along
+# the middle channel and up again, about 210 um, and sign-off read that net's far pin at up to
+# 429.2 ps against the data slew limit of 320 ps at SS (run r44; one-step upsizing of the driver in
+# the ECO round gave 4 ps). So a clock buffer of the root's size on the foot, halfway between the two
+# channels, takes the moved buffer's input: each of the two nets is then about half that length and
+# runs along channels. The repeater is kept from the later centring, which would take it above the
+# row across the bank group between the channels.
 set leaf_moves 0
+set leaf_repeaters {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -372,14 +380,43 @@ foreach net [$block getNets] {
     $dummy setPlacementStatus PLACED
   }
   puts "leaf [$net getName]: [$driver getName] to the foot of channel $channel, [llength $xs] flops"
+  set input [[$driver findITerm A] getNet]
+  set source ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    }
+  }
+  if {$source ne ""} {
+    lassign [iterm_centre $source] source_x source_y
+    set source_channel [channel_of $source_x]
+    if {$source_y > $detour_height && $source_channel != $channel} {
+      set master [[ord::get_db] findMaster $clock_root_buffer]
+      set name clkbuf_leaf_feed_$leaf_moves
+      set repeater [odb::dbInst_create $block $master $name]
+      set feed [odb::dbNet_create $block clknet_leaf_feed_$leaf_moves]
+      $feed setSigType CLOCK
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm Y] connect $feed
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $feed
+      set x [expr {([channel_centre $source_channel] + [channel_centre $channel]) / 2}]
+      $repeater setLocation [expr {$x - [$master getWidth] / 2}] $detour_y
+      $repeater setPlacementStatus PLACED
+      lappend leaf_repeaters $repeater
+      puts [format "leaf %s: %s feeds it from channel %d at %.1f um on the foot" [$net getName] \
+        $name $source_channel [expr {double($x) / $units}]]
+    }
+  }
   incr leaf_moves
 }
-puts "leaf buffers taken to their flops' channel: $leaf_moves"
+puts "leaf buffers taken to their flops' channel: $leaf_moves, with [llength $leaf_repeaters] repeaters"
 
 set detour_insts {}
 set detours 0
 set detour_buffers 0
 set clock_moves 0
+set clock_feeds 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -420,18 +457,41 @@ foreach net [$block getNets] {
   # A net of the clock tree gets no buffers of its own, since in a trial with them the branches
   # behind them came up to 300 ps late and hold repair needed 6,798 buffers. The tree's own buffer
   # at the far end moves to the foot of its channel instead, and its branch runs up the channel.
+  # Flops and clock gates in the far channel share one new tree buffer at its foot, which the
+  # centring below takes up beside them. Left on the net, they kept it across the bank group: on
+  # revision A of run r45 a command-queue leaf in the third bank channel reached three grant flops
+  # in the second over 290 um of global route, they were clocked 250 ps late, and hold repair at
+  # global route stopped with 970 misses.
   if {[$net getSigType] eq "CLOCK"} {
     dict for {channel iterms} $remote {
+      set sinks {}
       foreach iterm $iterms {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-          puts "clock net [$net getName] reaches [$inst getName] across a bank group"
+          lappend sinks $iterm
           continue
         }
         $inst setLocation [expr {[channel_centre $channel] - [$master getWidth] / 2}] $detour_y
         $inst setPlacementStatus PLACED
         incr clock_moves
+      }
+      if {[llength $sinks]} {
+        set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+        set name clkbuf_channel_$clock_feeds
+        set buffer [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block clknet_channel_$clock_feeds]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $out
+        }
+        $buffer setLocation [expr {[channel_centre $channel] - [$master getWidth] / 2}] $detour_y
+        $buffer setPlacementStatus PLACED
+        puts "clock net [$net getName] reaches [llength $sinks] flops or clock gates in channel $channel through $name"
+        incr clock_feeds
       }
     }
     incr detours
@@ -450,11 +510,11 @@ foreach net [$block getNets] {
   }
   incr detours
 }
-puts "nets taken round the bank groups: $detours, with $detour_buffers buffers and $clock_moves clock buffers moved"
+puts "nets taken round the bank groups: $detours, with $detour_buffers buffers, $clock_moves clock buffers moved and $clock_feeds clock buffers added"
 # global_connect passes over cells that are already dont_touch, which left the detour buffers'
 # supply pins on no net (run r27), so they are kept from timing repair only once they are connected.
 global_connect
-foreach buffer $detour_insts {
+foreach buffer [concat $detour_insts $leaf_repeaters] {
   $buffer setDoNotTouch 1
 }
 
@@ -674,10 +734,12 @@ foreach pin $partition_pins {
 # was latest before any delay. The target is held there, since a buffer of about 25 ps can carry a
 # branch past it and would otherwise raise it for the rest. Another round follows while a branch
 # is still early, because each buffer also changes the load on the net that it joins.
-# A buffer that would leave its branch further from the target than it was is taken out again, and
-# that branch gets no more: on the top's own registers one buffer adds about 41 ps, and on revision
-# B's placement it took them from 16.0 ps before the target to 25.3 ps after it, where the spread
-# check below stopped the stage.
+# A buffer that would leave its branch further from the target than it was, or more than the
+# tolerance after it, is taken out again, and that branch gets no more: on the top's own registers
+# one buffer adds about 41 ps, and on revision B's placement it took them from 16.0 ps before the
+# target to 25.3 ps after it, and on run r45 from 21.0 ps before to 20.6 ps after, where the spread
+# check below stopped the stage. Every other branch ends within the tolerance before the
+# target, so a branch left before it keeps the spread within the check.
 # The buffer is found as the driver of the branch's loads, since insert_buffer appends a number to
 # the name that it is given.
 proc undo_delay {iterms} {
@@ -716,7 +778,8 @@ for {set round 0} {$round < 3} {incr round} {
           && $name ni $closest} {incr added} {
       delay_pins $iterms $x $y clkbuf_delay_$count
       set delayed_arrival [branch_arrival $name]
-      if {abs($delayed_arrival - $target) > abs($arrival - $target)} {
+      if {abs($delayed_arrival - $target) > abs($arrival - $target)
+          || $delayed_arrival > $target + $clock_insertion_tolerance_ps} {
         undo_delay $iterms
         puts [format "branch %s: a delay buffer would take it from %.1f to %.1f ps against a target of %.1f ps, so it is taken out" \
           $name $arrival $delayed_arrival $target]
