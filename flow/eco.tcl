@@ -18,6 +18,18 @@ file mkdir $eco_dir
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# clock buffers free to change
+# The tree stage keeps its leaf repeaters from its own later moves with dont_touch, and the database
+# refuses any change of master on such a cell (ODB-0368), which stopped revision A's port-skew swaps
+# in run r45. The round moves, sizes and swaps clock buffers itself, so the flag comes off them.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[$inst isDoNotTouch] && $output ne "NULL" && [$output getNet] ne "NULL"
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # parasitics of the routed database
 # The finish stage's extraction gives the same worst hold slack as sign-off's own (-6.0 ps at the
 # fast corner on the bank group, run r21), so a round needs no sign-off run ahead of it.
@@ -461,12 +473,25 @@ puts [format "clock leaves with a pin over %.1f ps at TT by the estimate: %d" $c
 # A leaf buffer that the tree stage takes to its flops' channel is fed round a bank group, and on
 # revision B of run r44 such an input read 343 ps at SS in sign-off, whose limit is 320 ps. The net's
 # driver gets the next larger drive, in the same round as the leaves.
+# A slow input of the tree builder's dummy load, or of a buffer at least as strong as its net's
+# driver, is mended by moving that cell beside the driver instead, so that the stronger cell drives
+# the long wire: on run r45 a dummy load that stayed in the third bank channel when the tree stage
+# took its leaf buffer to the second read 357.6 ps on revision B, and a BUFx24 that the route stage's
+# design repair had put in the second channel read 418.0 ps on revision A behind a BUFx16f in the
+# third.
+proc drive_strength {master} {
+  if {[regexp {x(\d+)} $master -> strength]} {
+    return $strength
+  }
+  return 0
+}
 set clock_input_slew_limit [expr {[info exists eco_clock_input_slew_ps] ? $eco_clock_input_slew_ps : 290.0}]
 set slow_inputs [dict create]
+set far_loads [dict create]
 if {![info exists eco_clock_leaves] || $eco_clock_leaves} {
   foreach inst [$block getInsts] {
     set input [$inst findITerm A]
-    if {$input eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {$input eq "NULL" || !([regexp {^BUF} [[$inst getMaster] getName]] || [dummy_load $inst])} {
       continue
     }
     set net [$input getNet]
@@ -479,14 +504,20 @@ if {![info exists eco_clock_leaves] || $eco_clock_leaves} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set slow_inputs [[$iterm getInst] getName] [list [$inst getName] $slew]
+        set driver [$iterm getInst]
+        if {[dummy_load $inst] || [drive_strength [[$inst getMaster] getName]] >= [drive_strength [[$driver getMaster] getName]]} {
+          dict set far_loads [$inst getName] [list [$driver getName] $slew]
+        } else {
+          dict set slow_inputs [$driver getName] [list [$inst getName] $slew]
+        }
       }
     }
   }
 }
-puts [format "clock buffer inputs over %.1f ps: %d nets" $clock_input_slew_limit [dict size $slow_inputs]]
+puts [format "clock buffer inputs over %.1f ps: %d nets, %d cells to move beside their driver" \
+  $clock_input_slew_limit [dict size $slow_inputs] [dict size $far_loads]]
 
-if {[dict size $slow_leaves] || [dict size $slow_inputs]} {
+if {[dict size $slow_leaves] || [dict size $slow_inputs] || [dict size $far_loads]} {
   set block_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -564,6 +595,17 @@ if {[dict size $slow_leaves] || [dict size $slow_inputs]} {
         $net_name $driver_name $master $larger $pin_name $estimate]
       incr clock_leaves_fixed
     }
+  }
+  dict for {load_name far} $far_loads {
+    lassign $far driver_name slew
+    set load [$block findInst $load_name]
+    set driver [$block findInst $driver_name]
+    lassign [$driver getLocation] x y
+    $load setPlacementStatus PLACED
+    $load setLocation $x [expr {$y + [[$driver getMaster] getHeight]}]
+    puts [format "clock cell %s (%s) at %.1f ps: moved beside its driver %s" $load_name \
+      [[$load getMaster] getName] $slew $driver_name]
+    incr clock_leaves_fixed
   }
   dict for {driver_name slow} $slow_inputs {
     lassign $slow input_name slew
