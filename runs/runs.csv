@@ -155,3 +155,12 @@ r44,palisade_vrf,final (408 ECO hold buffers),3.7,0.0,-0.7,,0,,20592,95.6,0.1
 r44,palisade_vrf,sign-off (fails data slew on 3 clock-buffer inputs and setup),-0.04,,0.7,,0,3050.2,20592,,0.1
 r44,palisade_vrf_b,final (tree stage of 0d9fb29),5.8,0.0,-8.3,,0,,20290,95.6,0.0
 r44,palisade_vrf_b,sign-off (fails data slew on 1 clock-buffer input and record),5.8,,4.7,,0,3017.9,20290,,0.0
+r45,palisade_vrf,7_grt (second pass; clock leaf across a bank group),-482.4,-3353.2,-39.0,2,,3123.8,20126,88.0,0.0
+r45,palisade_vrf,7_grt (flow of 054cb5e),5.5,0.0,2.3,0,,3099.5,19792,87.9,0.0
+r45,palisade_vrf_b,7_grt (flow of 054cb5e),10.5,0.0,-23.7,0,,3113.2,20076,88.0,0.0
+r45,palisade_vrf,8_finish (flow of 054cb5e),-2.7,-3.4,-21.6,,0,,19792,95.6,0.0
+r45,palisade_vrf_b,8_finish (flow of 054cb5e),-26.2,-27.9,-60.3,,0,,20076,95.6,0.0
+r45,palisade_vrf,final (flow of 054cb5e; 398 ECO hold buffers),16.1,0.0,-17.4,,0,,20498,95.6,0.2
+r45,palisade_vrf_b,final (flow of 054cb5e; 398 ECO hold buffers),7.0,0.0,-10.7,,0,,20499,95.6,0.3
+r45,palisade_vrf,sign-off (make signoff; fails hold),17.0,,-17.4,,0,3040.1,20498,,0.2
+r45,palisade_vrf_b,sign-off (make signoff; fails hold and port skew),18.8,,-8.7,,0,3033.1,20499,,0.3
