@@ -133,8 +133,22 @@ proc route_round {before extra_nets name} {
     lappend lower_layers [[ord::get_db_tech] findLayer $layer]
   }
   set passing 0
+  set keep_clock [expr {[info exists ::eco_keep_passing_clock_nets] && $::eco_keep_passing_clock_nets}]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    # A level whose ECO settings set eco_keep_passing_clock_nets keeps the wires of clock nets that
+    # only pass over a changed cell, and the detailed router mends any conflict with the new cell
+    # along their guides. In revision A's hold round of run r45, which routed such nets again, the
+    # register tree's root net went from 32.3 to 46.8 fF at the final extraction, 50 more clock nets
+    # rose by 0.5 to 5.6 fF, and the capture clock of u_read_port.starvation_left[3]_reg arrived
+    # 23.7 ps later at the fast corner than with the clock round's extraction, so that hold repaired
+    # to +5.0 ps read -17.4 ps. With the wires kept (run r46, first pass) the root net still rose
+    # to 45.0 fF: its resistance grew by 2% and its coupling capacitance doubled (17.4 to 33.9 fF),
+    # since the round routes with the clock nets' double-spacing rule off and new wires take the
+    # freed tracks beside it. A second hold round on the extraction (eco_hold_rounds) covers that.
+    if {$keep_clock && [$net getSigType] eq "CLOCK"} {
       continue
     }
     foreach guide [$net getGuides] {
@@ -838,6 +852,126 @@ if {[info exists eco_port_skew_margin_ps]} {
 }
 puts "clock buffers swapped for port skew: $port_skew_swaps"
 
+# port registers on an earlier clock net
+# A port register that the swaps leave late beyond the limit less the margin, at either corner,
+# moves its clock pin up its own clock path, to the output net of the deepest buffer above its leaf
+# whose output arrives within that bound at both corners and which stands within
+# eco_port_skew_rehang_um of the register. Only buffers are passed, never an inverter, a clock gate
+# or a cell above a partition, so the register keeps its clock's sense and its gate. The two nets
+# are routed again in the hold round. On revision B of run r45, u_command_queue.g_entry[3].
+# grants_q[61]_reg, the end of a scan chain and so a port register, was clocked behind its entry's
+# clock gate in the third bank channel, a tree buffer 40 um up the second channel, a buffer at that
+# channel's foot, a wire repeater and a leaf buffer 17 um west of it: the round's swaps took it from
+# +93.9 to +69.9 ps and found no buffer left to swap, and sign-off read 89.1 ps against 62.5 ps,
+# while the output of the buffer at the foot, 6 um from the register, arrived 55 ps before the
+# register's clock pin at the slow corner. A level's ECO settings turn the step on with
+# eco_port_skew_rehang_um.
+set rehang_moves {}
+set rehung_pins 0
+if {[info exists eco_port_skew_margin_ps] && [info exists eco_port_skew_rehang_um]} {
+  set moves {}
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+      continue
+    }
+    set limit [expr {0.05 * [$clock period] * 1e12 - $eco_port_skew_margin_ps}]
+    foreach pin $port_pins {
+      if {![dict exists $pins $pin]} {
+        continue
+      }
+      set late -1e30
+      dict for {corner time} [dict get $pins $pin] {
+        set late [expr {max($late, ($time - [dict get $means $corner]) * 1e12)}]
+      }
+      if {$late <= $limit} {
+        continue
+      }
+      set register [sta::sta_to_db_inst [$pin instance]]
+      lassign [iterm_centre [$register findITerm CLK]] reg_x reg_y
+      set choice ""
+      foreach cell [lrange [clock_path_cells $pin] 1 end] {
+        set cell_name [get_full_name $cell]
+        if {[dict exists $fixed $cell_name] || ![regexp {^BUF} [get_name [$cell liberty_cell]]]} {
+          break
+        }
+        set output [$cell find_pin Y]
+        set times [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise 1]
+        if {![dict exists $times $name]} {
+          break
+        }
+        set reach -1e30
+        dict for {corner time} [dict get $means] {
+          if {![dict exists $times $name $corner]} {
+            set reach 1e30
+            break
+          }
+          set reach [expr {max($reach, ([dict get $times $name $corner] - $time) * 1e12)}]
+        }
+        lassign [iterm_centre [[sta::sta_to_db_inst $cell] findITerm Y]] x y
+        set distance [expr {(abs($x - $reg_x) + abs($y - $reg_y)) / double($units)}]
+        if {$reach <= $limit && $distance <= $eco_port_skew_rehang_um} {
+          set choice [list $cell $reach $distance]
+          break
+        }
+      }
+      if {$choice eq ""} {
+        puts [format "port register %s at %+.1f ps: no buffer of its clock path within %.1f ps and %.1f um" \
+          [get_full_name $pin] $late $limit $eco_port_skew_rehang_um]
+        continue
+      }
+      lassign $choice cell reach distance
+      # The register captures earlier by as much as its clock moves, and its setup slack must keep the
+      # round's margin: the move is measured at the slow corner, from the buffer's output to the pin.
+      set shift [expr {([dict get $pins $pin slow] - [dict get [::clock_arrival::at_vertex \
+        [lindex [[$cell find_pin Y] vertices] 0] rise 1] $name slow]) * 1e12}]
+      set setup 1e30
+      foreach data_pin [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+        foreach path_end [find_timing_paths -path_delay max -scene slow -to $data_pin -group_path_count 1 -endpoint_path_count 1] {
+          set setup [expr {min($setup, [$path_end slack] * 1e12)}]
+        }
+      }
+      if {$setup - $shift < $route_setup_margin_ps} {
+        puts [format "port register %s at %+.1f ps: the output net of %s would leave setup at %.1f ps (%.1f ps now, clock %.1f ps earlier)" \
+          [get_full_name $pin] $late [get_full_name $cell] [expr {$setup - $shift}] $setup $shift]
+        continue
+      }
+      dict set moves [get_full_name $pin] [list $register $cell]
+      puts [format "port register %s at %+.1f ps: clock pin to the output net of %s (%s), %+.1f ps, %.1f um away" \
+        [get_full_name $pin] $late [get_full_name $cell] [get_name [$cell liberty_cell]] $reach $distance]
+    }
+  }
+  set rehang_moves $moves
+}
+puts "port registers to take an earlier clock net: [dict size $rehang_moves]"
+# The moves are made in the hold round once its incremental global route has started, so that the
+# global router sees the two nets change and routes them again; the nets are returned.
+proc apply_rehang {} {
+  global rehang_moves rehung_pins
+  set nets {}
+  dict for {pin_name move} $rehang_moves {
+    lassign $move register cell
+    set clock_iterm [$register findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set new_net [[[sta::sta_to_db_inst $cell] findITerm Y] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $new_net
+    dict set nets [$old_net getName] $old_net
+    dict set nets [$new_net getName] $new_net
+    incr rehung_pins
+  }
+  set rehang_moves {}
+  if {$rehung_pins} {
+    # the port budgets count from the register nearest the new mean
+    read_sdc $::env(SDC_FILE)
+    set_false_path -from [get_ports scan_en]
+  }
+  dict values $nets
+}
+
 # setup by Vt
 # Every cell of a path that misses setup is swapped to its faster twin, from the endpoint back,
 # while hold keeps its floor, and the paths are found again until none fails or nothing changes.
@@ -1082,7 +1216,13 @@ proc port_skew_reach {port_pins} {
 set hold_clock_swaps 0
 if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
   set skip_ports [expr {[info exists eco_port_skew_skip_ports] ? $eco_port_skew_skip_ports : {}}]
-  set hold_port_pins [port_register_clock_pins $skip_ports]
+  # Registers whose clock pins the port-skew step moves are measured once they have moved.
+  set hold_port_pins {}
+  foreach pin [port_register_clock_pins $skip_ports] {
+    if {![dict exists $rehang_moves [get_full_name $pin]]} {
+      lappend hold_port_pins $pin
+    }
+  }
   set skew_margin [expr {[info exists eco_port_skew_margin_ps] ? $eco_port_skew_margin_ps : 0.0}]
   set clk_period [[lindex [get_clocks clk] 0] period]
   # The furthest port register may move by 0.5 ps in all, since every swap shifts the mean a little.
@@ -1204,24 +1344,47 @@ if {[info exists eco_new_cells]} {
 # at the slowest Vt and on scan paths with no cell between two flops, and a round that routed a few
 # hundred nets again there had stalled only on the clock nets' non-default rule, which the round
 # now takes off (eco_clear_clock_ndr).
+# Such a level may give eco_hold_rounds, the most hold rounds (1 unless given): a round after the
+# first starts from the extraction of the one before, and runs only while hold fails there. The
+# nets of the port-skew step's moved clock pins (eco_port_skew_rehang_um, above) are routed in the
+# first round, or in a round of their own when hold passes.
 set hold_only [expr {$place_new_cells eq "hold"}]
 if {$hold_only} {
   set place_new_cells 0
-  if {$hold_wns < 0} {
+  set hold_rounds [expr {[info exists eco_hold_rounds] ? $eco_hold_rounds : 1}]
+  for {set hold_round 0} {$hold_round < $hold_rounds && ($hold_wns < 0 || [dict size $rehang_moves])} {incr hold_round} {
     set hold_percent [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 1}]
+    # The SDC, read again at the top level below, sets a variable called name, so the round's own
+    # name is kept apart.
+    set round_name [expr {$hold_round ? "hold$hold_round" : "hold"}]
     set before [placement_snapshot]
     remove_fillers
     global_route -start_incremental
-    unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_percent
-    set_dont_use [get_lib_cells $hold_cells]
-    legalise_changed $before
-    lassign [route_round $before {} hold] markers antenna_nets hold_added hold_rerouted
-    set marker_report $eco_dir/hold_route_drc.rpt
+    set round_nets [apply_rehang]
+    if {$hold_wns < 0} {
+      unset_dont_use [get_lib_cells $hold_cells]
+      repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_percent
+      set_dont_use [get_lib_cells $hold_cells]
+      legalise_changed $before
+    }
+    lassign [route_round $before $round_nets $round_name] markers antenna_nets hold_added hold_rerouted
+    set marker_report $eco_dir/${round_name}_route_drc.rpt
     incr added $hold_added
     incr rerouted $hold_rerouted
-    puts "after the hold buffers: figures at the final extraction"
+    if {$hold_round + 1 < $hold_rounds} {
+      extract_to $eco_dir/$round_name.spef
+      # the port budgets count from the register nearest the mean with the new parasitics
+      read_sdc $::env(SDC_FILE)
+      set_false_path -from [get_ports scan_en]
+      set hold_wns [worst_hold]
+      puts [format "hold round %d at its extraction: setup %.1f ps, hold %.1f ps" $hold_round \
+        [sta::worst_slack -max -scene slow] $hold_wns]
+    } else {
+      puts "after the hold buffers: figures at the final extraction"
+    }
   }
+} elseif {[dict size $rehang_moves]} {
+  error "the port-skew step's clock pin moves are routed only in a hold round (eco_new_cells hold)"
 } elseif {!$place_new_cells && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
   puts "no new cells are placed on $level, so the misses after the swaps stand"
 }

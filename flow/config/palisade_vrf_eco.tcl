@@ -68,3 +68,24 @@ set eco_hold_clock_swaps 1
 # Sign-off read one input path at -0.18 ps that the round had left just above zero (run r41), since
 # it picks the port budgets' reference register over three corners; the step works to 2 ps.
 set eco_hold_clock_margin_ps 2.0
+
+# clock nets beside the hold buffers
+# The round's detailed route keeps the wires of clock nets that only pass over a new cell
+# (flow/eco.tcl, route_round). Revision A's hold round of run r45 had routed them again, its
+# register tree's root net read 14.5 fF more at the final extraction, and hold that the round had
+# repaired to +5.0 ps read -17.4 ps. With the wires kept the net still gained 12.8 fF, most of it
+# coupling to new wires in the tracks that its double-spacing rule leaves free, since the round
+# routes with the rule off (run r46), and the first round's extraction read hold at -12.7 ps on
+# revision A and -14.7 ps on revision B.
+set eco_keep_passing_clock_nets 1
+# A second hold round starts from the first one's extraction, while hold fails there (run r46: 99
+# and 74 more buffers, hold +1.2 and +3.5 ps at the final extraction).
+set eco_hold_rounds 2
+
+# port registers on an earlier clock net
+# A port register that the Vt swaps leave beyond the bound may move its clock pin to a buffer of
+# its own clock path within 20 um (flow/eco.tcl): revision B's scan-chain end in the command queue's
+# fourth entry stayed at +69.9 ps after the swaps of run r45, and sign-off read 89.1 ps. In run r46
+# it moved to the net of a buffer 6.2 um away, at +37.2 ps by the round's measure, and sign-off read
+# revision B's port skew at 45.6 ps.
+set eco_port_skew_rehang_um 20.0
