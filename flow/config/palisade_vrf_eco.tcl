@@ -75,11 +75,12 @@ set eco_hold_clock_margin_ps 2.0
 # register tree's root net read 14.5 fF more at the final extraction, and hold that the round had
 # repaired to +5.0 ps read -17.4 ps. With the wires kept the net still gained 12.8 fF, most of it
 # coupling to new wires in the tracks that its double-spacing rule leaves free, since the round
-# routes with the rule off (run r46), and the first round's extraction read hold at -12.7 ps on
-# revision A and -14.7 ps on revision B.
+# routes with the rule off (first pass of run r46), and the first round's extraction read hold at
+# -12.7 ps on revision A and -14.7 ps on revision B (-13.4 and -16.2 ps in the second pass).
 set eco_keep_passing_clock_nets 1
-# A second hold round starts from the first one's extraction, while hold fails there (run r46: 99
-# and 74 more buffers, hold +1.2 and +3.5 ps at the final extraction).
+# A second hold round starts from the first one's extraction, while hold fails there (run r46's
+# second pass: 94 and 74 more buffers, hold +0.7 and +4.7 ps at the final extraction, and +2.8 and
+# +4.1 ps in sign-off).
 set eco_hold_rounds 2
 
 # port registers on an earlier clock net
@@ -87,5 +88,5 @@ set eco_hold_rounds 2
 # its own clock path within 20 um (flow/eco.tcl): revision B's scan-chain end in the command queue's
 # fourth entry stayed at +69.9 ps after the swaps of run r45, and sign-off read 89.1 ps. In run r46
 # it moved to the net of a buffer 6.2 um away, at +37.2 ps by the round's measure, and sign-off read
-# revision B's port skew at 45.6 ps.
+# revision B's port skew at 45.5 ps at SS and 56.9 ps at FF, where that register is the latest.
 set eco_port_skew_rehang_um 20.0
