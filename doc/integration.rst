@@ -17,7 +17,7 @@ The paths between the two domains are synchronous and timed, so the chip must ho
 It is added to the uncertainty of the paths between the two clocks.
 
 In scan shift both clocks run at 10 ns (100 MHz) with coincident rising edges, and ``aclk`` must toggle, because chain 15 is on it.
-The insertion delay of each clock pin, from the pin to the mean arrival at the block's registers, was measured by the routed tops' sign-off runs (run r45), in ps.
+The insertion delay of each clock pin, from the pin to the mean arrival at the block's registers, was measured by the routed tops' sign-off runs (run r46), in ps.
 The Liberty models also carry a clock-tree path arc for each clock pin.
 
 .. list-table::
@@ -30,8 +30,8 @@ The Liberty models also carry a clock-tree path arc for each clock pin.
      - FF
    * - ``clk``
      - A
-     - 506
-     - 381
+     - 505
+     - 380
      - 309
    * - ``clk``
      - B
@@ -40,14 +40,14 @@ The Liberty models also carry a clock-tree path arc for each clock pin.
      - 288
    * - ``aclk``
      - A
-     - 516
-     - 398
-     - 328
+     - 519
+     - 400
+     - 330
    * - ``aclk``
      - B
-     - 505
-     - 391
-     - 323
+     - 508
+     - 394
+     - 326
 
 Resets
 ------
@@ -136,7 +136,7 @@ Power
 The supply pins (``VDD``, ``VSS``) are the block's M7 straps, which run across the die.
 The block uses M1 to M7, and the chip connects to the M7 straps from M8 and may route over the block on M8 and above only.
 The static drop inside the block is at most 2% of the supply, counted from the M7 pins, and the chip's own drop to those pins comes on top.
-The routed tops' sign-off runs (run r45) read the block's power at TT, with the activity of the testbench's sustained workload, at 139.6 mW for each revision. Of that, 134.5 mW are the partitions', whose sixteen SRAMs are counted at 5 mW each from a typical-only model, so these figures are estimates.
+The routed tops' sign-off runs (run r46) read the block's power at TT, with the activity of the testbench's sustained workload, at 139.7 mW for revision A and 139.6 mW for revision B. Of that, 134.5 mW are the partitions', whose sixteen SRAMs are counted at 5 mW each from a typical-only model, so these figures are estimates.
 
 Hand-off
 --------

@@ -164,3 +164,9 @@ r45,palisade_vrf,final (flow of 054cb5e; 398 ECO hold buffers),16.1,0.0,-17.4,,0
 r45,palisade_vrf_b,final (flow of 054cb5e; 398 ECO hold buffers),7.0,0.0,-10.7,,0,,20499,95.6,0.3
 r45,palisade_vrf,sign-off (make signoff; fails hold),17.0,,-17.4,,0,3040.1,20498,,0.2
 r45,palisade_vrf_b,sign-off (make signoff; fails hold and port skew),18.8,,-8.7,,0,3033.1,20499,,0.3
+r46,palisade_vrf,final (first pass; 398 and 99 ECO hold buffers),13.8,0.0,1.2,,0,,20597,95.6,0.2
+r46,palisade_vrf_b,final (first pass; 404 and 74 ECO hold buffers),0.9,0.0,3.5,,0,,20581,95.6,0.3
+r46,palisade_vrf,final (flow of 7414b1f; 398 and 94 ECO hold buffers),10.6,0.0,0.7,,0,,20592,95.6,0.2
+r46,palisade_vrf_b,final (flow of 7414b1f; 404 and 74 ECO hold buffers),4.4,0.0,4.7,,0,,20581,95.6,0.3
+r46,palisade_vrf,sign-off (make signoff; SIGNOFF PASS),19.3,,2.8,,0,3047.0,20592,,0.2
+r46,palisade_vrf_b,sign-off (make signoff; SIGNOFF PASS),21.6,,4.1,,0,3039.1,20581,,0.3

@@ -6,19 +6,19 @@ palisade_vrf,bench_workload_cycles,703
 palisade_vrf,bench_workload_end_ns,1573
 palisade_vrf,bench_workload_start_ns,694
 palisade_vrf,bench_write_latency_cycles,9
-palisade_vrf,cell_area_um2,3040.12
+palisade_vrf,cell_area_um2,3046.97
 palisade_vrf,core_area_um2,59441.1
 palisade_vrf,die_area_um2,64165.5
 palisade_vrf,excepted_endpoints,8
 palisade_vrf,exceptions,6
-palisade_vrf,hold_slack_ns,-0.017403
+palisade_vrf,hold_slack_ns,0.002848
 palisade_vrf,max_delays_ns,1.25
 palisade_vrf,period_ns,1.25
-palisade_vrf,power_mw,139.649
-palisade_vrf,setup_slack_ns,0.016957
+palisade_vrf,power_mw,139.652
+palisade_vrf,setup_slack_ns,0.019332
 palisade_vrf,synth_cells,13384
 palisade_vrf,timed_endpoints,18462
-palisade_vrf,wire_length_um,237561
+palisade_vrf,wire_length_um,237757
 palisade_vrf_b,bench_dense_compress_cycles,39
 palisade_vrf_b,bench_dense_stream_cycles_per_done,32
 palisade_vrf_b,bench_read_latency_cycles,5
@@ -26,19 +26,19 @@ palisade_vrf_b,bench_workload_cycles,703
 palisade_vrf_b,bench_workload_end_ns,1573
 palisade_vrf_b,bench_workload_start_ns,694
 palisade_vrf_b,bench_write_latency_cycles,9
-palisade_vrf_b,cell_area_um2,3033.14
+palisade_vrf_b,cell_area_um2,3039.11
 palisade_vrf_b,core_area_um2,59441.1
 palisade_vrf_b,die_area_um2,60291
 palisade_vrf_b,excepted_endpoints,8
 palisade_vrf_b,exceptions,6
-palisade_vrf_b,hold_slack_ns,-0.008709
+palisade_vrf_b,hold_slack_ns,0.004071
 palisade_vrf_b,max_delays_ns,1.25
 palisade_vrf_b,period_ns,1.25
-palisade_vrf_b,power_mw,139.576
-palisade_vrf_b,setup_slack_ns,0.018793
+palisade_vrf_b,power_mw,139.582
+palisade_vrf_b,setup_slack_ns,0.021625
 palisade_vrf_b,synth_cells,13384
 palisade_vrf_b,timed_endpoints,18462
-palisade_vrf_b,wire_length_um,234420
+palisade_vrf_b,wire_length_um,234567
 vrf_bank_group,bench_dense_compress_cycles,39
 vrf_bank_group,bench_dense_stream_cycles_per_done,32
 vrf_bank_group,bench_read_latency_cycles,5
