@@ -143,5 +143,9 @@ revision B's functional hold at FF by 1.0 ps on one endpoint:
    launch clock 242.3 ps, capture clock 311.9 ps, one hold buffer (hold6478) on the path
 
 It is a partition output into a top register, which the flow and sign-off time through the bank
-group's timing view, and which the flow gives no more hold margin than the top's own paths. It
-stands in ``signoff/pending``.
+group's timing view, and which the flow gives no more hold margin than the top's own paths. Read in
+the flow's own session on the final database, through the view, the same path has +7.6 ps: the view
+gives 199.9 ps from the partition's clock pin to ``rd_data[72]``, where flat timing adds up 191.2 ps
+through the partition's cells (125.1 ps of its clock tree, 31.6 ps clock to output, 34.5 ps of
+three cells), 4.4% less, close to the 5% early derate that flat timing applies to them. It stands in
+``signoff/pending``.
