@@ -170,3 +170,7 @@ r46,palisade_vrf,final (flow of 7414b1f; 398 and 94 ECO hold buffers),10.6,0.0,0
 r46,palisade_vrf_b,final (flow of 7414b1f; 404 and 74 ECO hold buffers),4.4,0.0,4.7,,0,,20581,95.6,0.3
 r46,palisade_vrf,sign-off (make signoff; SIGNOFF PASS),19.3,,2.8,,0,3047.0,20592,,0.2
 r46,palisade_vrf_b,sign-off (make signoff; SIGNOFF PASS),21.6,,4.1,,0,3039.1,20581,,0.3
+r47,palisade_vrf,final (trial not kept: hold margin behind partition outputs; 398 and 97 ECO hold buffers),14.4,0.0,1.0,,0,,20595,95.6,0.2
+r47,palisade_vrf_b,final (trial not kept: hold margin behind partition outputs; 404 and 76 ECO hold buffers),-0.2,-0.2,1.7,,0,,20583,95.6,0.3
+r47,palisade_vrf,sign-off (trial not kept; fails routing and DRC on one M4 spacing),18.0,,1.1,,0,,20595,,0.2
+r47,palisade_vrf_b,sign-off (trial not kept; SIGNOFF PASS),18.1,,1.7,,0,,20583,,0.3

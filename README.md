@@ -44,7 +44,7 @@ Of the project's own checks in that run, `sim-x`, `scan-sim`, `check-vt`, `check
 
 Open, most important first:
 
-1. Flat timing of revision B (above). The top's flow and sign-off time partition outputs through the partitions' timing views, and the tops' back end gives the top's registers behind those outputs no more hold margin than its own paths; the partitions' inputs get 24 ps more. On the failing path the bank group's view gives 199.9 ps from its clock pin to `rd_data[72]` at FF, and flat timing 191.2 ps through the partition's own cells, 4.4% less, close to the 5% early derate that flat timing applies to those cells; timed through the view, the path reads +7.6 ps in the flow's session on the final database. The partitions' timing views thus appear to leave out the 5% derates on their own clock and output paths, and flat timing remains the only check of those paths. A hold margin on the top's registers behind partition outputs, like the one at the partitions' inputs, is the likely mend; it was not tried.
+1. Flat timing of revision B (above). The top's flow and sign-off time partition outputs through the partitions' timing views, and the tops' back end gives the top's registers behind those outputs no more hold margin than its own paths; the partitions' inputs get 24 ps more. On the failing path the bank group's view gives 199.9 ps from its clock pin to `rd_data[72]` at FF, and flat timing 191.2 ps through the partition's own cells, 4.4% less, close to the 5% early derate that flat timing applies to those cells; timed through the view, the path reads +7.6 ps in the flow's session on the final database. The partitions' timing views thus appear to leave out the 5% derates on their own clock and output paths, and flat timing remains the only check of those paths. A hold margin of 10 ps in the ECO round's hold repair on the top's registers behind partition outputs was tried in r47 (`runs/r47_partition_output_margin_trial.rst`): flat timing then passed on both revisions and revision B signed off, but revision A's round left one M4 spacing violation that its router had not reported, so the change was not kept.
 2. The command queue's entries stand in both the second and the third bank channel, so their clock trees cross between them round the foot of the bank row, and the clock spread at the top's flops is 160 to 215 ps at SS. The ECO rounds make up for it: about 400 hold buffers and a second hold round of 74 to 94 more on each revision, Vt swaps for port skew, and on revision B one port register moved to an earlier clock net of its own path. Revision A's port skew passes with under 1 ps to spare (61.7 ps at FF against 62.5). Keeping each entry's flops and clock gate in one channel at placement would remove the crossings.
 3. The ECO round routes with the clock nets' double-spacing rule off, and new wires take the tracks beside the clock trunks: in r46 (revision A, first pass) the register tree's root net doubled its coupling capacitance in the first hold round. The second hold round, on the first one's extraction, covers what that moves; routing the round with the rule kept on the trunks would not need it.
 4. The tops' ECO round does not repeat exactly at a fixed thread count: r46's two passes on the same databases, differing only in a variable name and comments, routed 1,327 and 1,329 nets again in revision A's first hold round, and their figures drifted from there (final hold +1.2 and +0.7 ps in the flow). The cause was not found.
