@@ -13,7 +13,7 @@ The routed compress partition and both routed tops with their partitions' layout
 
 The RTL was frozen at commit a0da3dd (Palisade-VRF design plan, RTL freeze), and coverage runs in CI from then on. Commit bd2e2dd changed the top's RTL once since: a command that writes nothing (zero beats, or no active element in any of its beats) no longer holds reads of its register behind earlier compresses to other registers. The partitions' RTL is unchanged.
 The bench figures come from `make bench` at the head of this repository, and `make bench-depth DEPTH=8` gives the same.
-The layout figures come from run r46 (`runs/r46_eco_hold_rounds_and_port_register.rst`): `make signoff SIGNOFF_ARGS="-j 7 --record"` with the flow of commit 7414b1f, which ran every level's whole `signoff` run and the project's checks. The partitions are as built in r44, byte for byte in their GDS; the tops are r45's databases up to the finish stage, with their ECO rounds run again. The commits after 7414b1f change only documents, the run record, `runs/signoff.csv`, `signoff/pending` and comments in `flow/config/palisade_vrf_eco.tcl`; since the flow's rules rerun a stage when its inputs' content changes, `make` at a later commit runs the tops' ECO rounds again, and those do not repeat exactly (Status, item 4).
+The layout figures come from run r46 (`runs/r46_eco_hold_rounds_and_port_register.rst`): `make signoff SIGNOFF_ARGS="-j 7 --record"` with the flow of commit 7414b1f, which ran every level's whole `signoff` run and the project's checks. The partitions are as built in r44, byte for byte in their GDS; the tops are r45's databases up to the finish stage, with their ECO rounds run again. The commits after 7414b1f change only documents, the run records (r46, and r47 of a change that was tried and not kept), `runs/signoff.csv`, `signoff/pending` and comments in `flow/config/palisade_vrf_eco.tcl`; since the flow's rules rerun a stage when its inputs' content changes, `make` at a later commit runs the tops' ECO rounds again, and those do not repeat exactly (Status, item 4).
 Setup figures are at the slow corner with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, and hold at the fast corner.
 Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` notes.
 
