@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' typical-only model are estimates, as `signoff` n
 ## Status
 
 Closed: the specification (Palisade-VRF interface and Palisade-VRF design plan), the Murphi models, the reference model, the RTL with the read-ordering change of commit bd2e2dd, and the self-checking testbench with coverage and mutants passing at every level. **All four levels are signed off**: `make signoff` of r46 (flow of 7414b1f) ran the whole `signoff` run of both partitions and of both revisions of the top to SIGNOFF PASS, and recorded them in `runs/signoff.csv`. The flow builds every level from a clean checkout to GDS, the ECO rounds included, and `make palisade_vrf-views` and `make palisade_vrf_b-views` build each revision's hand-off views (Palisade-VRF integration notes, Hand-off).
-Of the project's own checks in that run, `sim-x`, `scan-sim`, `check-vt`, `check-ir`, `check-floorplan-levels`, `check-connections` and `compare-revisions` pass, and **`make flat-timing` fails** on revision B: functional hold at FF misses by 1.0 ps on one endpoint, the bank group's `read_data[8]` output into the read port's `g_lane[6].data_q[8]` register (revision A and every other mode and corner pass). It stands in `signoff/pending`.
+Of the project's own checks in that run, `sim-x`, `scan-sim`, `check-vt`, `check-ir`, `check-floorplan-levels`, `check-connections` and `compare-revisions` pass, and **`make flat-timing` fails** on revision B: functional hold at FF misses by 1.0 ps on one endpoint, the bank group's `rd_data[72]` output (from its `read_data[8]` register) into the read port's `g_lane[6].data_q[8]` register (revision A and every other mode and corner pass). It stands in `signoff/pending`.
 
 Open, most important first:
 
